@@ -11,6 +11,7 @@ include tools/equiv.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include checks/checks.mk
+-include checks/timing.mk
 
 .PHONY: lint
 lint:

@@ -1,15 +1,19 @@
-"""Sums the two levels' static IR drops on each rail and holds the sum to the
-specification's 3% per rail. Reads the report.json of a sign-off run of each
-level; exits 1 on a miss and on a report or figure that is missing."""
+"""Holds each level's static IR drop on each rail to its share (tile 0.4%,
+top 2.6%) and the sum of the two to the specification's 3% per rail. Reads
+the report.json of a sign-off run of each level; exits 1 on a miss and on a
+report or figure that is missing."""
 
 import json
 import re
 import sys
 
-limit = float(sys.argv[1])
-reports = sys.argv[2:]
-if len(reports) != 2:
-    sys.exit("usage: ir_sum.py LIMIT TILE_REPORT TOP_REPORT")
+if len(sys.argv) != 6:
+    sys.exit("usage: ir_sum.py LIMIT TILE_SHARE TOP_SHARE TILE_REPORT TOP_REPORT")
+limit, tile_share, top_share = (float(value) for value in sys.argv[1:4])
+shares = (tile_share, top_share)
+reports = sys.argv[4:]
+if abs(tile_share + top_share - limit) > 1e-9:
+    sys.exit("error: shares %.2f%% and %.2f%% do not add up to %.1f%%" % (tile_share, top_share, limit))
 
 drops = {}
 for path in reports:
@@ -31,6 +35,10 @@ misses = 0
 for rail in sorted(drops):
     if len(drops[rail]) != 2:
         sys.exit("error: rail %s is not in both reports" % rail)
+    for level, drop, share in zip(("tile", "top"), drops[rail], shares):
+        verdict = "pass" if drop <= share else "MISS"
+        misses += verdict == "MISS"
+        print("%s %s: %.2f%% against its share of %.1f%%: %s" % (rail, level, drop, share, verdict))
     total = sum(drops[rail])
     verdict = "pass" if total <= limit else "MISS"
     misses += verdict == "MISS"

@@ -359,9 +359,12 @@ Power grid
 ----------
 
 The static IR limit of 3% per rail is shared between the two levels, because
-their drops add. The top grid may drop 2.0% and a tile 1.0%. Sign-off holds
-each level to its own share, and a script of the project adds the worst drops
-of the two levels and holds the sum to 3%.
+their drops add. The top grid may drop 2.6% and a tile 0.4%. The first split
+gave the top 2.0% and a tile 1.0%. The routed tile dropped 0.24% (VSS) at its
+sign-off, so its share was cut to 0.4% and the rest given to the top, whose
+long thin die is fed only from its M9 straps. Sign-off holds each level to its
+own share, and a script of the project holds each level's worst drop to its
+share and the sum of the two to 3%.
 
 The tile's grid has M1 rails along the rows and straps up to M5, and the M5
 straps are the tile's power pins. The top's grid is an M8/M9 mesh. Via stacks

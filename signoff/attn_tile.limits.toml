@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M5"
@@ -20,3 +20,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7750.3

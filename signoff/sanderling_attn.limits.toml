@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.6
 
 [routing]
 top_layer = "M7"
@@ -56,3 +56,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 16500
+
+[[goal]]
+figure = "die_area_um2"
+max = 156080
