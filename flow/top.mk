@@ -171,3 +171,16 @@ $(TOP_DIR)/views/sanderling_attn_%.lib: $(TOP_DIR)/final.summary constraints/san
 	    TILE_LIB=$(TILE_VIEWS)/attn_tile_$*.lib $(call pnr_run,flow/top/views.tcl,$(TOP_DIR)/views/sanderling_attn_$*.log)
 
 $(TOP_DIR)/views/sanderling_attn.lef: $(TOP_DIR)/views/sanderling_attn_tt.lib
+
+# the routed top's clock tree at the typical corner: slew at the registers,
+# the port registers' skew about the mean arrival, and the tile clock pins
+TILE_INSERTION_TT ?= 140 to 161
+CLOCK_SLEW_LIMIT ?= 60
+.PHONY: clock-top
+clock-top: $(TOP_DIR)/clock_tt.rpt
+
+$(TOP_DIR)/clock_tt.rpt: $(TOP_DIR)/final.summary checks/clock_tree.tcl
+	CORNER_LIBS="$(TYPICAL_LIBS)" TILE_LIB=$(TILE_VIEWS)/attn_tile_tt.lib DATABASE=$(TOP_DIR)/route.odb \
+	    SDC=constraints/sanderling_attn.func.sdc SPEF=$(TOP_DIR)/route.spef SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) PORT_SKEW_LIMIT=47 \
+	    TILE_INSERTION="$(TILE_INSERTION_TT)" $(call pnr_run,checks/clock_tree.tcl,$(TOP_DIR)/clock_tt.log) \
+	    ; status=$$?; grep -v "^\[\|^read\|^$$" $(TOP_DIR)/clock_tt.log > $@; cat $@; exit $$status
