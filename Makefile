@@ -12,6 +12,7 @@ include tools/equiv.mk
 -include flow/top.mk
 -include checks/checks.mk
 -include checks/timing.mk
+-include checks/account.mk
 
 .PHONY: lint
 lint:
