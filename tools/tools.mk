@@ -11,7 +11,9 @@ THREADS ?= 4
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # place and route: $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+# PNR_HOOK holds the tool's own settings that a layout stage sources
+PNR_HOOK = tools/pnr_hook.tcl
+pnr_run = PNR_HOOK=$(PNR_HOOK) $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 
 # synthesize: $(call synth_run,TOP,SDC,OUTDIR,FILES,BLACKBOXES,PARAMETERS)
 # a constraint that fails or names nothing is only a warning to gatesyn, so its
