@@ -125,7 +125,7 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.key
 
 grt-top: $(TOP_DIR)/grt.odb
 
-$(TOP_DIR)/grt.key: $(TOP_DIR)/cts.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
+$(TOP_DIR)/grt.key: $(TOP_DIR)/cts.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl $(PNR_HOOK) \
                     flow/top/grt.tcl FORCE
 	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(cts_settings))
 

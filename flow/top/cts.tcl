@@ -35,7 +35,10 @@ estimate_parasitics -placement
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+# the kit's hold buffers serve hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 straighten_buffers
 join_regions
 detailed_placement

@@ -1,5 +1,11 @@
 source [file dirname [info script]]/kit.tcl
 read_db $results/cts.odb
+
+# The placement's repair buffers the buses into and over the tiles, since the
+# flow plans no repeaters for them. On the global routes the layout tool's own
+# cures of those nets would add some 10,600 buffers for crosstalk, which
+# sign-off does not time, so its setting is sourced from the tool's hook.
+source $env(PNR_HOOK)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -22,7 +28,10 @@ close $before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+# the kit's hold buffers serve hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 straighten_buffers
 join_regions
 detailed_placement

@@ -1,9 +1,12 @@
-# Eight chains by place, each from scan_in[c] at the west end out along the
-# die and back to scan_out[c]. The top's scan flops are taken in a serpentine
-# of columns, north to south and back, and dealt to the chains in turn, and
-# every other one of a chain's flops goes on its way back. Chain c threads the
-# four chains of tile 2c on its way out and those of tile 2c + 1 on its way
-# back, so every hop is between neighbours along the die.
+# Eight chains by clock gate and place, each from scan_in[c] at the west end
+# out along the die and back to scan_out[c]. The flops of each clock gate are
+# one unit, and every ungated flop a unit of its own. The units are taken in a
+# serpentine of columns, north to south and back, each gate's flops in the
+# same order within it. Chain c takes run 2c on its way out and run 2c + 1 on
+# its way back, and threads the four chains of tile 2c on its way out and
+# those of tile 2c + 1 on its way back. Most hops then stay within one gate's
+# flops, or between neighbouring ungated flops, which share the clock tree's
+# last branches.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -17,15 +20,37 @@ proc order_key {x y} {
     list $column [expr {$column % 2 ? -$y : $y}]
 }
 
-set flops {}
+# flops by the gate that drives their clock pin
+proc unit_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {[llength [$net getBTerms]] ? [$inst getName] : [$net getName]}
+}
+set units [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend flops [list {*}[order_key $x $y] $inst]
+        dict lappend units [unit_of $inst] $inst
     }
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+
+proc sorted {elements} {
+    lsort -integer -index 0 [lsort -integer -index 1 $elements]
+}
+
+set flops {}
+foreach {unit members} [dict get $units] {
+    set x 0
+    set y 0
+    set entries {}
+    foreach inst $members {
+        lassign [$inst getLocation] fx fy
+        incr x $fx
+        incr y $fy
+        lappend entries [list {*}[order_key $fx $fy] $inst]
+    }
+    set count [llength $members]
+    lappend flops [list {*}[order_key [expr {$x / $count}] [expr {$y / $count}]] [sorted $entries]]
+}
+set flops [concat {*}[lmap unit [sorted $flops] { lindex $unit 2 }]]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -39,37 +64,74 @@ if {[llength $tiles] != 2 * $chains} {
     error "stitch: [llength $tiles] tiles for $chains chains"
 }
 
-# a tile's chains as one element, placed at its scan pins
-proc tile_element {tile} {
-    set box [[$tile findITerm "scan_in\[0\]"] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    list {*}[order_key $x $y] $tile
-}
-
 for {set c 0} {$c < $chains} {incr c} {
-    set outward($c) [list [tile_element [lindex $tiles [expr {2 * $c}]]]]
-    set back($c) [list [tile_element [lindex $tiles [expr {2 * $c + 1}]]]]
+    set outward($c) {}
+    set back($c) {}
 }
 
 # The west strip's flops close the chains, because the scan outputs have the
 # tightest way out in the functional mode.
-set k 0
 set closing 0
+set rest {}
 foreach flop $flops {
     set group [[lindex $flop 2] getGroup]
     if {$group ne "NULL" && [$group getName] eq "west_strip" && $closing < $chains} {
-        lappend back($closing) $flop
+        lappend closers($closing) $flop
         incr closing
         continue
     }
-    set c [expr {$k % $chains}]
-    if {($k / $chains) % 2} {
-        lappend back($c) $flop
-    } else {
-        lappend outward($c) $flop
+    lappend rest $flop
+}
+
+# The sequence is cut into blocks of about 50 flops at the ends of gates'
+# flops, and the blocks are dealt to the sixteen runs in turn, so that every
+# run starts at the west end, near the scan ports.
+set runs [expr {2 * $chains}]
+set block_size 50
+set run 0
+set size 0
+set rank 0
+set previous ""
+foreach flop $rest {
+    set inst [lindex $flop 2]
+    set unit [unit_of $inst]
+    if {$unit ne $previous && $size >= $block_size} {
+        set run [expr {($run + 1) % $runs}]
+        set size 0
     }
-    incr k
+    set previous $unit
+    set c [expr {$run / 2}]
+    set element [list $rank 0 $inst]
+    if {$run % 2} {
+        lappend back($c) $element
+    } else {
+        lappend outward($c) $element
+    }
+    incr size
+    incr rank
+}
+
+# A tile's chains are one element, ranked among the flops by its scan pins,
+# and the closing flop of each chain comes last.
+proc before {first second} {
+    expr {[lindex $first 0] < [lindex $second 0] || [lindex $first 0] == [lindex $second 0] && [lindex $first 1] < [lindex $second 1]}
+}
+proc tile_element {tile} {
+    set box [[$tile findITerm "scan_in\[0\]"] getBBox]
+    set key [order_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set rank 0
+    foreach flop $::rest {
+        lassign [[lindex $flop 2] getLocation] x y
+        incr rank [before [order_key $x $y] $key]
+    }
+    list [expr {$rank - 0.5}] 0 $tile
+}
+for {set c 0} {$c < $chains} {incr c} {
+    lappend outward($c) [tile_element [lindex $tiles [expr {2 * $c}]]]
+    lappend back($c) [tile_element [lindex $tiles [expr {2 * $c + 1}]]]
+    if {[info exists closers($c)]} {
+        lappend back($c) [list -1 0 [lindex $closers($c) 0 2]]
+    }
 }
 
 # the tiles' scan inputs are tied to the ports in the netlist, and the scan
@@ -130,8 +192,7 @@ proc lockup {net tile next} {
 }
 
 for {set c 0} {$c < $chains} {incr c} {
-    set sequence [concat [lsort -integer -index 0 [lsort -integer -index 1 $outward($c)]] \
-                         [lsort -decreasing -integer -index 0 [lsort -decreasing -integer -index 1 $back($c)]]]
+    set sequence [concat [lsort -real -index 0 $outward($c)] [lsort -decreasing -real -index 0 $back($c)]]
     set net [[$block findBTerm "scan_in\[$c\]"] getNet]
     set flop_count 0
     set after ""
@@ -173,6 +234,6 @@ for {set c 0} {$c < $chains} {incr c} {
     if {$constant ne "NULL"} {
         remove_unread_logic $constant
     }
-    puts "chain $c: $flop_count flops, tiles [[lindex $outward($c) 0 2] getName] and [[lindex $back($c) 0 2] getName]"
+    puts "chain $c: $flop_count flops, tiles [[lindex $tiles [expr {2 * $c}]] getName] and [[lindex $tiles [expr {2 * $c + 1}]] getName]"
 }
 puts "lockup latches: $latches"
