@@ -10,6 +10,7 @@ include tools/equiv.mk
 -include tb/engine.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include checks/views.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include checks/account.mk
@@ -89,4 +90,4 @@ signoff: handoff
 	$(MAKE) signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
-                check-slvt flat-timing-routed check-ir-sum
+                check-slvt flat-timing-routed check-ir-sum check-views

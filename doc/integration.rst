@@ -8,11 +8,16 @@ south edge, receives the results and does the divide. The NPU sequencer, at the
 far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
+Figures below name the run record that made them. The views are those of the
+routed top that run record top-signoff (third run) checks, with the tile of run
+record tile-signoff.
+
 Views
 -----
 
 ``make handoff`` builds the views of both levels and collects them under
-build/handoff/.
+build/handoff/. An integrator needs only the top's views. The tile's are
+delivered for its own timing and layout checks.
 
 .. list-table::
    :header-rows: 1
@@ -25,12 +30,12 @@ build/handoff/.
      - the macro with its `TILES` tiles merged in, and the tile alone
    * - LEF
      - sanderling_attn.lef, attn_tile.lef
-     - outline, signal pins, routing obstructions on M1 to M7, and the power
-       pins on the M9 straps (the tile's on its M5 straps)
+     - outline, signal pins, supply pins on the M9 straps (the tile's on its
+       M5 straps), and obstructions
    * - Liberty
      - sanderling_attn_{ss,tt,ff}.lib, attn_tile_{ss,tt,ff}.lib
-     - timing models in `func` at SS (0.63 V, 100 C), TT and FF (0.77 V,
-       0 C), each written in a session of its own corner
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session of its own corner
    * - netlists
      - sanderling_attn.v, attn_tile.v
      - routed netlists with the scan chains stitched
@@ -44,114 +49,456 @@ build/handoff/.
      - columns.tcl
      - the tile's lane-column placement, copied from flow/tile/
 
-The run records stand in runs/.
+The Liberty models hold the `func` mode with `scan_en` free, so the scan paths
+are timed in them too. ``make check-views`` holds the top's views to each
+other (run record checks-views). The LEF pins and outline must match the GDS
+pin shapes, labels and die, the LEF and the Liberty models at all three
+corners must have exactly the netlist's ports and directions, and the outline
+must be the frozen die. The tables of this chapter that are marked as written
+from the LEF must match it. The tile's LEF, Liberty and model pins are checked
+at the top by the sign-off command.
 
-Pins and placement
-------------------
+Pins
+----
 
-.. list-table::
+Every signal pin is a rectangle at the edge of the outline. The `kv_` pins lie
+on M7 on the north edge and the `res_` pins and `clk` on M7 on the south edge,
+all over the central region (x = 691.902 to 736.938 um). The sequencer, reset
+and scan pins lie on M6 at the west end. The pin centres fall on the layout's M6
+and M7 tracks, 0.064 um apart, at 0.016 um plus a whole number of pitches
+from the macro's origin. The table below is written from the LEF by
+checks/view_pin_table.py (``make pin-table``), and ``make check-pin-table``
+fails when it no longer matches the LEF. Positions are in the macro's own
+coordinates, with the origin at its south-west corner.
+
+.. list-table:: Signal pins, written by checks/view_pin_table.py from sanderling_attn.lef
    :header-rows: 1
 
-   * - group
+   * - port
+     - direction
      - edge
-     - budget outside the macro (`func`)
-   * - `kv_valid`, `kv_key`, `kv_value`, `kv_side`, `kv_ready`
-     - north, centre
-     - 375 ps
-   * - `res_valid`, `res_data`, `res_last`, `res_ready`
-     - south, centre
-     - 420 ps
+     - layer
+     - shape (um)
+     - centre of the shape (um)
+   * - `kv_valid`
+     - input
+     - north
+     - M7
+     - 0.032 x 0.07
+     - x = 692.88
+   * - `kv_key[63:0]`
+     - input
+     - north
+     - M7
+     - 0.032 x 0.07
+     - x = 693.072 (bit 0) to 703.632 (bit 63)
+   * - `kv_value[127:0]`
+     - input
+     - north
+     - M7
+     - 0.032 x 0.07
+     - x = 703.76 (bit 0) to 725.072 (bit 127)
+   * - `kv_side[63:0]`
+     - input
+     - north
+     - M7
+     - 0.032 x 0.07
+     - x = 725.2 (bit 0) to 735.76 (bit 63)
+   * - `kv_ready`
+     - output
+     - north
+     - M7
+     - 0.032 x 0.07
+     - x = 735.952
+   * - `res_ready`
+     - input
+     - south
+     - M7
+     - 0.032 x 0.07
+     - x = 692.88
+   * - `res_valid`
+     - output
+     - south
+     - M7
+     - 0.032 x 0.07
+     - x = 693.2
+   * - `res_last`
+     - output
+     - south
+     - M7
+     - 0.032 x 0.07
+     - x = 693.584
+   * - `res_data[127:0]`
+     - output
+     - south
+     - M7
+     - 0.032 x 0.07
+     - x = 693.904 (bit 0) to 735.952 (bit 127)
    * - `clk`
-     - south, centre
-     - clock
-   * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`
-     - west end
-     - 500 ps
+     - input
+     - south
+     - M7
+     - 0.032 x 0.07
+     - x = 714.256
+   * - `seq_enable`
+     - input
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 106.448
+   * - `seq_busy`
+     - output
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 101.52
+   * - `seq_done`
+     - output
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 96.592
+   * - `seq_error`
+     - output
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 91.664
    * - `rst_n`
-     - west end
-     - 500 ps
-   * - `scan_en`, `scan_in[7:0]`, `scan_out[7:0]`
-     - west end
-     - 2.5 ns in `shift`
+     - input
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 86.736
+   * - `scan_en`
+     - input
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 81.872
+   * - `scan_in[7:0]`
+     - input
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 76.944 (bit 0) to 42.512 (bit 7)
+   * - `scan_out[7:0]`
+     - output
+     - west
+     - M6
+     - 0.07 x 0.032
+     - y = 37.584 (bit 0) to 3.152 (bit 7)
 
-A budget is the share of the period that the NPU side of a port may use,
-counted from the mean clock arrival at the macro's registers. The macro is
-1,423.818 um long and 109.620 um high at 16 tiles, as its LEF gives it.
+No wire reaches the pins of `kv_side[63:48]`, which no beat kind reads. They
+stand in the LEF and the GDS for the bus to be whole, and may be left
+unconnected.
 
-The two instances are copies of the same macro, built from the same views.
-They share no signal, and each has its own stream, result link, sequencer
-ports, reset and scan chains. Either may be placed R0 or mirrored (MY), which
-keeps the `kv_` pins on the north edge and the `res_` pins on the south edge
-and moves the west-end pins to the east end.
+Placement
+---------
+
+The outline is 1,423.818 um by 109.620 um (406 rows of 0.27 um), and it is
+frozen. The LEF obstructs M1 to M9 over the whole outline, so the NPU places
+no cell and routes no wire over the macro. It reaches the signal pins at the
+edges and the supply pins from the layer above M9. No cell of the macro lies
+within 2.160 um of its outline, so the macro needs no halo of its own.
+
+.. list-table:: Orientations
+   :header-rows: 1
+
+   * - orientation
+     - `kv_` pins
+     - `res_` pins and `clk`
+     - `seq_`, `rst_n` and `scan_` pins
+     - pin centres from the instance's origin
+   * - R0 (DEF N)
+     - north
+     - south
+     - west end
+     - x = 0.016 + 0.064 k, y = 0.016 + 0.064 k
+   * - MY (DEF FN)
+     - north
+     - south
+     - east end
+     - x = 1,423.802 - 0.064 k, y = 0.016 + 0.064 k
+
+Only these two are allowed, because every other orientation moves the `kv_`
+pins off the north edge. The two instances are copies of the same macro. They
+share no signal, and each has its own stream, result link, sequencer ports,
+reset and scan chains. Each instance takes its stream from the scratchpad on
+its north edge and sends its results to the vector unit on its south edge.
+Two instances placed end to end may abut only at edges that carry no pins,
+which are the east edge of an R0 instance and the west edge of an MY instance,
+so that the sequencer and scan pins of both stay on the outer ends.
 
 Clock
 -----
 
-`clk` enters mid-south, beside the `res_` pins. The NPU's clock tree should
-treat it as a sink with the insertion delay given by the macro's Liberty view,
-so that the macro's registers are clocked together with the scratchpad's and
-the vector unit's, which the port budgets assume. In the `func` mode the
-clock runs at 937.5 ps with `scan_en` low, and in the `shift` mode at 10 ns
-with `scan_en` high.
+`clk` is on the south edge at x = 714.256 um, beside the `res_` pins. In the
+`func` mode it runs at 937.5 ps with `scan_en` low, and in the `shift` mode at
+10 ns with `scan_en` high. Its pin capacitance is about 12 fF.
+
+The port budgets below count from the mean clock arrival at the macro's own
+registers, not from the clock pin. The NPU's tree must therefore reach `clk`
+earlier than the neighbours' registers by that mean arrival, so that the
+macro's registers are clocked with the scratchpad's and the vector unit's.
+The Liberty models carry the insertion delay as the clock tree paths of `clk`,
+so a timing run of the NPU with the models accounts for it.
+
+.. list-table:: Insertion delay of `clk`, rising edge, at a clock slew of 0 ps
+   :header-rows: 1
+
+   * - corner
+     - clock tree path in the Liberty model, least and greatest
+     - mean arrival at the top's own registers
+   * - SS, 0.63 V, 100 C
+     - 477.1 ps, 567.3 ps
+     - 559.5 ps
+   * - TT, 0.70 V, 25 C
+     - 361.4 ps, 429.3 ps
+     - 417.7 ps
+   * - FF, 0.77 V, 0 C
+     - 293.8 ps, 350.5 ps
+     - 337.4 ps
+
+The clock tree paths are read from the hand-off Liberty models, and the mean
+arrivals are the sign-off figures of run record top-signoff (third run). The
+paths grow by about 42 ps (rising) at SS when the clock slew at the pin
+reaches 300 ps, which is the pin's limit.
 
 Reset
 -----
 
-`rst_n` is synchronous to `clk` and active low. One cycle low is the minimum.
-The macro registers it at the west end and carries it through a four-stage
-pipeline to every region, so the engine enters and leaves reset four cycles
-after the port. Beats accepted in those four cycles are lost, so the
-scratchpad should stop the stream before it asserts `rst_n`. The state of the
-ports after reset is specified in the Interface chapter, section "Reset".
+`rst_n` is synchronous to `clk` and active low, and one cycle low is the
+minimum. The macro carries it through four register stages to every region,
+so the engine enters and leaves reset four cycles after the port. The ports
+behave as follows, as the Interface chapter, section "Reset", specifies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - ports
+   * - first four cycles of a reset
+     - `kv_ready` and `res_valid` can still be high. Beats accepted then are
+       lost, and result beats transferred then carry no defined data.
+       `seq_busy`, `seq_done` and `seq_error` are low from the first cycle.
+   * - after the fourth cycle, until the reset ends
+     - `kv_ready`, `res_valid`, `seq_busy`, `seq_done` and `seq_error` are
+       low, and no port accepts a transfer.
+   * - after the reset
+     - `kv_ready` rises 5 to 7 cycles after the last cycle with `rst_n` low.
+       A beat offered in the first cycle with `kv_ready` high is accepted and
+       used. No series is open, and every queue and the result FIFO are empty.
+
+The scratchpad should therefore stop the stream before `rst_n` is asserted.
+The reset at power-up follows the same rules from any register state.
+
+Port budgets and loads
+----------------------
+
+A budget is the share of the period that the NPU side of a port may use,
+counted from the mean clock arrival at the macro's registers. The least delay
+is 0 on every port, so the NPU may change an input at that mean arrival. The
+macro was timed with every input driven by a BUFx4_ASAP7_75t_R and with the
+output loads below. The pin capacitances are the largest of each port at SS in
+the Liberty model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - neighbour
+     - `func` budget
+     - `shift` budget
+     - output load
+     - input pin capacitance
+   * - `kv_valid`, `kv_key`, `kv_value`, `kv_side`, `kv_ready`
+     - scratchpad, north
+     - 375 ps
+     - 2.5 ns
+     - 4 fF
+     - 0.9 to 1.5 fF
+   * - `res_valid`, `res_data`, `res_last`, `res_ready`
+     - vector unit, south
+     - 420 ps
+     - 2.5 ns
+     - 4 fF
+     - 10.1 fF (`res_ready`)
+   * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`, `rst_n`
+     - NPU sequencer, west
+     - 500 ps
+     - 2.5 ns
+     - 10 fF
+     - 0.7 fF (`seq_enable`), 3.5 fF (`rst_n`)
+   * - `scan_en`, `scan_in`, `scan_out`
+     - test
+     - 500 ps
+     - 2.5 ns
+     - 4 fF
+     - 12.1 fF (`scan_en`), 1.7 fF (`scan_in`)
+
+The NPU's own timing should use the Liberty models, whose setup, hold and
+clock-to-output arcs hold the macro's side of each path. The SDC files carry
+the same budgets as constraints of the macro and source the sign-off command's
+helper for the mean clock arrival, so they serve the macro's own runs rather
+than the NPU's.
 
 Sequencer handshake
 -------------------
 
-The stream is organized in series of passes. A series starts when the first
-beat arrives while `seq_enable` is high, and it runs through its closing TAIL
-block whatever `seq_enable` does afterwards, because `seq_enable` is sampled
-only when no series is open. The sequencer should therefore raise `seq_enable`
-before the first pass of a series and lower it only to hold off the next
-series.
-
-The last value block of a pass rides on the QLOAD beats of the next pass, or on
-the TAIL block after the last pass. The sequencer must not wait for `seq_done`
-of a pass before the next pass is sent, and every series must end with a TAIL
-block, or its last pass never completes. `seq_done` pulses once per pass after
-the pass's last result beat has been accepted by the vector unit, so counting
-the pulses gives the finished passes. `seq_busy` is high while the engine holds
-any beat, pass or unread result, and `seq_error` pulses once for each beat that
-the decoder rejects or finds mislabelled. The Interface chapter, sections
-"Decode" and "Sequencer", gives the cases and latencies.
-
-Result link
------------
-
-Results leave on a 128-bit valid/ready link, 17 beats a tile in tile order and
-`res_last` on the last beat of each pass. They are unnormalized, and the vector
-unit divides each of the 64 outputs of a row by the row's sum. Both carry 14
-fraction bits, and the running maximum cancels in the ratio. The last beat of
-each tile also carries the head, the query index and the saturation flags.
-
-The link ends in an output FIFO whose reads of the result banks are issued
-against credits. `res_ready` can therefore stop the link at any beat for any
-time, and no beat is lost or repeated. While the vector unit holds `res_ready`
-low, `res_valid` may stay high and the beat does not change. A sink that is
-always ready takes the 272 beats of a pass at 16 tiles in about 272 cycles. The
-format is given in the Interface chapter, section "Result link".
+The stream is organized in series of passes. `seq_enable` is sampled only when
+no series is open, and a series that has started runs through its closing
+TAIL block whatever `seq_enable` does afterwards. The sequencer should raise
+`seq_enable` before the first pass of a series and lower it only to hold off
+the next series. The last value block of a pass rides on the QLOAD beats of
+the next pass, or on the TAIL block after the last pass, so the sequencer must
+not wait for `seq_done` of a pass before it sends the next one, and every
+series must end with a TAIL block. `seq_done` pulses once per pass after the
+pass's last result beat has been accepted, so counting the pulses gives the
+finished passes. The Interface chapter, sections "Decode", "Stalls",
+"Sequencer" and "Result link", gives the cases and latencies.
 
 Power
 -----
 
-The macro's grid is an M8/M9 mesh, and its power pins (VDD and VSS) are its 66
-M9 straps of 1.6 um, 21.6 um apart. The NPU grid feeds the macro where it
-lands on those straps. The macro's static IR budget of 3% per rail counts from
-them, and sign-off takes every strap as an ideal source. The drop measured so
-far is listed in the README.
+The macro's grid is an M8/M9 mesh, and its supply pins are its M9 straps,
+which run north to south over the core and alternate between VDD and VSS. The
+table below is written from the LEF by checks/view_pin_table.py. The NPU grid
+must land on every strap, and the macro's drop figures take every strap as
+held at the supply over its whole length.
+
+.. list-table:: Supply pins, written by checks/view_pin_table.py from sanderling_attn.lef
+   :header-rows: 1
+
+   * - net
+     - use
+     - layer
+     - straps
+     - width (um)
+     - x of the first strap's west edge, pitch (um)
+     - y (um)
+   * - VDD
+     - power
+     - M9
+     - 66
+     - 1.6
+     - 14.76, 21.6
+     - 2.151 to 107.469
+   * - VSS
+     - ground
+     - M9
+     - 66
+     - 1.6
+     - 12.16, 21.6
+     - 2.151 to 107.469
+
+.. list-table:: Current and static drop, TT, 0.70 V
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power of the macro
+     - 211.1 mW, of which 168.7 mW in the 16 tiles at 10.54 mW each
+     - top-signoff (third run), with the activity of the engine bench's
+       workload run; each tile counts with the power of tile-signoff
+   * - current per rail
+     - 301.6 mA
+     - the power over 0.70 V, and the sum over the straps
+   * - current per strap
+     - VDD 3.35 to 8.76 mA, VSS 3.51 to 8.83 mA, mean 4.57 mA
+     - vias into each strap in the IR step of top-signoff (third run),
+       summed by checks/view_pin_table.py --currents
+   * - straps that draw the most
+     - over the central region, 8.76 mA at x = 705.96 um (VDD) and 8.83 mA at
+       x = 703.36 um (VSS)
+     - as above
+   * - static drop of the top's grid
+     - VDD 2.72% (19.0 mV), VSS 2.84% (19.9 mV)
+     - top-signoff (third run)
+   * - static drop within a tile
+     - VDD 0.22% (1.5 mV), VSS 0.24% (1.7 mV)
+     - tile-signoff
+   * - drop of both levels
+     - VDD 2.93%, VSS 3.08%
+     - the sum of the two, against the specification's 3% per rail
+
+The specification's 3% per rail counts from the M9 straps and is shared
+between the top (2.6%) and the tile (0.4%), so nothing of it is left for the
+NPU grid. Measured, the macro leaves 0.07% of VDD (0.5 mV) and none of VSS,
+whose drop misses the 3% by 0.08%. Any drop of the NPU grid up to the straps
+adds to these figures and must come from the NPU's own budget.
+
+Scan
+----
+
+Every flop of the macro is a scan flop, and there are eight chains, from
+`scan_in[c]` to `scan_out[c]` at the west end. Chain c runs east from its scan
+input through a share of the top's flops and the four chains of tile 2c, in
+place order, and comes back west through more of the top's flops and the four
+chains of tile 2c + 1. It ends on a flop of the west strip. A lockup latch
+follows each tile on the chain and adds no cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - chains
+     - 8, chain c threading tiles 2c and 2c + 1
+   * - flops a chain
+     - 16,743: 875 of the top and 2 x 7,934 of two tiles (tile chains of
+       1,983, 1,984, 1,983 and 1,984 flops)
+   * - flops in all
+     - 133,944
+   * - polarity
+     - each chain inverts, because its scan flops drive only QN and its
+       length is odd
+   * - shift
+     - `scan_en` high, `clk` at 10 ns, timed at SS and FF
+   * - capture
+     - `scan_en` low, timed with the `func` mode at 937.5 ps; not simulated
+
+`scan_en` selects the scan input of every flop and enables every clock gate,
+so every flop shifts on every clock edge while it is high. The shift does not
+depend on `rst_n` or on any functional input, which the scan flush of run
+record checks-scan leaves unknown. A shift leaves the engine in an arbitrary
+state, so a reset must follow before functional use. In the `func` mode
+`scan_en` must be held low. The chain lengths and order are those of the
+routed netlist that run record checks-scan flushes (SCAN PASS on all eight
+chains). No test patterns have been generated and no fault coverage has been
+measured.
 
 Status
 ------
 
-The tile is signed off. The top is routed and its whole sign-off run passes
-every check but static IR drop. Both levels' views are built from the routed
-layouts. The open items are listed in the README.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - run record
+   * - `attn_tile`
+     - signed off, SIGNOFF PASS
+     - tile-signoff
+   * - `sanderling_attn`
+     - SIGNOFF OPEN: every check passes but static IR drop
+     - top-signoff (third run)
+   * - static IR drop of the top
+     - open, VDD 2.72% and VSS 2.84% against the top's 2.6%
+     - top-signoff (third run)
+   * - static IR drop of both levels
+     - open on VSS, 3.08% against 3%
+     - top-signoff, tile-signoff
+   * - scan flush of both levels
+     - passes on all chains
+     - checks-scan
+   * - flat timing across the levels
+     - passes, with 783 drivers of the top counted without parasitics
+     - checks-flat-timing
+   * - top's views against each other and the frozen die
+     - pass
+     - checks-views
+
+The macro as a whole is not signed off. Every open item stands in
+``signoff/pending`` with its figure, and the README lists them.
