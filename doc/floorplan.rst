@@ -233,9 +233,18 @@ Scan
 ~~~~
 
 The top's 7,000 flops are swapped for their scan twins after the grid and
-stitched by place after global placement into eight chains from
-`scan_in[c]` to `scan_out[c]` on the west end. Chain c threads the four
-chains of tile 2c on its way east and those of tile 2c + 1 on its way back,
-and it ends on a flop of the west strip. A lockup latch follows each tile on
+stitched by clock gate and place after global placement into eight chains
+from `scan_in[c]` to `scan_out[c]` on the west end. The flops of each clock
+gate (the 16 result FIFO entries of 129 flops) form one unit, and each of the
+4,937 ungated flops a unit of its own. The units are taken in a serpentine of
+10 um columns, and the sequence is cut at unit ends into blocks of about 50
+flops, which are dealt to the sixteen halves of the chains in turn. Chain c
+takes its blocks in place order on its way east, threading the four chains
+of tile 2c, and on its way back those of tile 2c + 1, and it ends on a flop of
+the west strip. Every chain thus starts near the scan ports, and most hops
+lie within one gate's flops or between neighbouring ungated flops, which
+share the last branches of the clock tree. Dealt flop by flop, as first
+built, neighbours in a chain lay 16 flops apart and needed 4,134 hold
+buffers (run record cells-account). A lockup latch follows each tile on
 its chain, halfway from the tile's scan pins to the next element, so the hop
 out of the tile holds across the skew between the tile and the top.
