@@ -57,31 +57,36 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/sca
 	grep -q "^SCAN PASS" $(CHECKS_DIR)/scan_top.log
 
 # four-state reset
-# RESET_ARGS=+reset_cycles=0 runs without reset, to see the checks fail.
+# RESET_ARGS=+reset_cycles=0 runs without reset, and RESET_REMOVE=FILE:LINE
+# (see tb/bench.mk) on a copy of the RTL without one reset, to see the checks
+# fail. A copy runs the RTL alone.
 RESET_ARGS ?=
 RESET_TILE_NETLIST ?= $(CHECKS_TILE_NETLIST)
+RESET_LOGS = $(if $(RESET_REMOVE),$(REMOVED_RTL),$(CHECKS_DIR))
+RESET_TILE_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(TILE_RTL))
+RESET_TOP_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL))
 TOP_ONLY_RTL = $(filter-out $(TILE_RTL),$(TOP_RTL)) rtl/clock_gate.v
 
 # $(call reset_run,NAME,TOP,FILES,PLUSARGS)
 define reset_run
-	@mkdir -p $(CHECKS_DIR)
-	printf '%s\n' $(3) > $(CHECKS_DIR)/$(1).f
-	$(call sim_run,$(CHECKS_DIR)/$(1).f,$(2),1,$(4) $(RESET_ARGS)) > $(CHECKS_DIR)/$(1).log 2>&1 \
-	    || { grep -v '^ *Time:' $(CHECKS_DIR)/$(1).log | tail -20; exit 1; }
-	grep -q "^RESET PASS" $(CHECKS_DIR)/$(1).log
-	@echo "$(1): $$(grep -v '^ *Time:' $(CHECKS_DIR)/$(1).log | grep -v warning | tr '\n' ' ')"
+	@mkdir -p $(RESET_LOGS)
+	printf '%s\n' $(3) > $(RESET_LOGS)/$(1).f
+	$(call sim_run,$(RESET_LOGS)/$(1).f,$(2),1,$(4) $(RESET_ARGS)) > $(RESET_LOGS)/$(1).log 2>&1 \
+	    || { grep -v '^ *Time:' $(RESET_LOGS)/$(1).log | tail -20; exit 1; }
+	grep -q "^RESET PASS" $(RESET_LOGS)/$(1).log
+	@echo "$(1): $$(grep -v '^ *Time:' $(RESET_LOGS)/$(1).log | grep -v warning | tr '\n' ' ')"
 endef
 
-reset-tile: $(TILE_RTL) $(RESET_TILE_NETLIST) tb/reset_tile_tb.sv $(check_cells)
-	$(call reset_run,reset_tile_rtl,reset_tile_tb,$(TILE_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_tile_tb.sv,)
-	$(call reset_run,reset_tile_netlist,reset_tile_tb,$(check_cells) $(RESET_TILE_NETLIST) tb/reset_tile_tb.sv,)
+reset-tile: $(RESET_TILE_RTL) $(if $(RESET_REMOVE),,$(RESET_TILE_NETLIST) $(check_cells)) tb/reset_tile_tb.sv
+	$(call reset_run,reset_tile_rtl,reset_tile_tb,$(RESET_TILE_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_tile_tb.sv,)
+	$(if $(RESET_REMOVE),,$(call reset_run,reset_tile_netlist,reset_tile_tb,$(check_cells) $(RESET_TILE_NETLIST) tb/reset_tile_tb.sv,))
 
 # the top with every tile as RTL and as netlist, idle before the pass and busy at once
-reset-top: $(TOP_RTL) $(RESET_TILE_NETLIST) tb/reset_top_tb.sv $(check_cells)
-	$(call reset_run,reset_top_rtl_idle,reset_top_tb,$(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_top_tb.sv,+idle=64)
-	$(call reset_run,reset_top_rtl_busy,reset_top_tb,$(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_top_tb.sv,+idle=0)
-	$(call reset_run,reset_top_tiles_idle,reset_top_tb,$(TOP_ONLY_RTL) $(check_cells) $(RESET_TILE_NETLIST) tb/reset_top_tb.sv,+idle=64)
-	$(call reset_run,reset_top_tiles_busy,reset_top_tb,$(TOP_ONLY_RTL) $(check_cells) $(RESET_TILE_NETLIST) tb/reset_top_tb.sv,+idle=0)
+reset-top: $(RESET_TOP_RTL) $(if $(RESET_REMOVE),,$(RESET_TILE_NETLIST) $(check_cells)) tb/reset_top_tb.sv
+	$(call reset_run,reset_top_rtl_idle,reset_top_tb,$(RESET_TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_top_tb.sv,+idle=64)
+	$(call reset_run,reset_top_rtl_busy,reset_top_tb,$(RESET_TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.v tb/reset_top_tb.sv,+idle=0)
+	$(if $(RESET_REMOVE),,$(call reset_run,reset_top_tiles_idle,reset_top_tb,$(TOP_ONLY_RTL) $(check_cells) $(RESET_TILE_NETLIST) tb/reset_top_tb.sv,+idle=64))
+	$(if $(RESET_REMOVE),,$(call reset_run,reset_top_tiles_busy,reset_top_tb,$(TOP_ONLY_RTL) $(check_cells) $(RESET_TILE_NETLIST) tb/reset_top_tb.sv,+idle=0))
 
 # the top's own netlist with the tile's
 RESET_TOP_NETLIST ?= $(CHECKS_DIR)/sanderling_attn_place.v

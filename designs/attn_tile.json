@@ -24,7 +24,7 @@
     "reset": {"port": "rst_n", "active": "low", "sync": true},
     "bench": {
         "top": "tile_tb",
-        "files": ["tb/attn_ref_pkg.sv", "tb/tile_tb.sv"],
+        "files": ["tb/cells/ICGx1_ASAP7_75t_R.v", "tb/attn_ref_pkg.sv", "tb/tile_tb.sv"],
         "inc": [],
         "data": [],
         "seconds": 10,

@@ -119,9 +119,19 @@ as committed with the benches.
        so `kv_ready` could rise while tiles were still in reset.
      - Every region gets the same reset depth. The Interface chapter gives the
        minimum reset length.
-     - Engine bench run `+test=reset`, a one-cycle reset alone in mid-traffic
-       and a beat offered in the first cycle with `kv_ready` high, and tile
-       bench runs `+test=reset`. All pass.
+     - Engine bench run `+test=reset`: its first reset is one cycle long, the
+       minimum, and later one-cycle resets come alone in mid-traffic (during
+       the unload, with the sink stopped and results queued, in the tail, and
+       in each of the 32 cycles from a pass's last value beat to its first
+       result beat), with a beat offered in the first cycle with `kv_ready`
+       high. Tile bench runs `+test=reset` (two seeds): the first reset is one
+       cycle long, later ones come in mid-traffic and during unload reads, with
+       a read presented while the tile is in reset, and a QLOAD beat for the
+       tile in the first cycle after reset. All pass. From random start states
+       both reset runs pass on the RTL in ``make engine-random-start`` and
+       ``make tile-random-start`` (three seeds each). Sign-off's gate-level
+       check repeats every run from three random starts and from all ones, and
+       has not yet been run on these versions of the reset runs.
    * - DR-9
      - minor
      - Registers with a synchronous reset inside a clock-gated group (the FIFO
@@ -129,9 +139,12 @@ as committed with the benches.
        unknown.
      - Every clock gate whose group holds flops with a reset has the local
        reset in its enable. `res_last` comes from a flop with a reset.
-     - Four-state reset simulation (``make reset-top``, run record
-       checks-reset): no control output is unknown after a one-cycle reset,
-       with the tiles as RTL and as placed and routed netlists. It passes.
+     - Four-state reset simulation (``make reset-top`` and ``make
+       reset-tile``, run record checks-reset): no control output of the top is
+       unknown after a one-cycle reset, with the tiles as RTL and as placed and
+       routed netlists, and `ul_data` of the tile is known and 0 although its
+       inputs stay unknown until its flops clear. Both pass, and each fails on
+       a copy of the RTL without a reset that it depends on.
    * - DR-10
      - minor
      - `pass_cycles` had no definition. Measured over a short run with fill

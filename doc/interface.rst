@@ -330,9 +330,15 @@ Sequencer
        accepted
 
 The outputs are registered in the west strip and are low from the first
-cycle of a reset. While `seq_enable` holds a series back, the beats waiting in
-the input buffer may or may not hold `seq_busy` high, so the sequencer must not
-read `seq_busy` to learn whether a held series has started.
+cycle of a reset.
+
+While `seq_enable` holds a series back, the first beats of the series wait in
+the input buffer, which accepts up to two of them. These are accepted beats,
+so `seq_busy` rises at most 6 cycles after the first of them is accepted,
+although the series has not yet started, and falls as for any other series.
+With no beat accepted, `seq_busy` stays low whatever `seq_enable` is. A
+sequencer therefore learns from `seq_busy` that the engine holds beats, not
+that a held series has started.
 
 Reset
 -----

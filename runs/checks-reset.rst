@@ -25,10 +25,14 @@ top as RTL and every tile as RTL and as its placed and its routed netlist,
 and with the top as its own netlist too.
 
 The tile's only functional output is `ul_data`, which must be known and 0 from
-the second cycle after reset while no unload request selects the tile. It
-comes from the unload select register, which reloads from `bc_usel` every
-cycle, so the tile's run passes without any reset too, and the tile's own
-resets are judged only through the top's outputs.
+the second cycle after reset while no unload request selects the tile. The
+tile's inputs stay unknown until its flops clear, one cycle after `rst_n`
+rises, because the top's stages in front of the tile leave their own unknown
+start state on that same edge. The unload select flop then takes an unknown
+request in the edge on which it clears, so `ul_data` depends on its reset. In
+the first version of the check the inputs became known one cycle earlier, the
+select flop reloaded a known 0 without its reset, and the check could not
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +62,83 @@ repository:
 * without the reset of the FIFO's pointers, `res_valid` and `res_last` were
   unknown in the fifth cycle;
 * with the tile's unload select flop fed from its own output in the placed
-  netlist, `ul_data` had 113 unknown bits.
+  netlist, `ul_data` had 113 unknown bits;
+* without the reset of the tile's input valid and unload select flops
+  (``make reset-tile RESET_REMOVE=rtl/attn_tile.v:83``), `ul_data` had 128
+  unknown bits in the second cycle after reset.
 
-Each of the 32 synchronous resets of the RTL was also removed in turn. The
-top's check failed on 13 of them (decode, FIFO, sequencer, stream input,
-unload and west strip). It passed without the other 19: the tiles' 15, the
-broadcast source, the side stage, one unload register and the value delay.
-These clear pipeline valid flags that reload every cycle from registers that
-are reset, so they reach a known state from idle inputs within the reset
-pipeline's four cycles. What they do for a reset in mid-traffic is left to
-the benches.
+Removed resets
+--------------
+
+``RESET_REMOVE=FILE:LINE`` makes a run-time copy of the RTL under
+build/checks/removed in which the reset tested at that line never acts, and
+builds the reset checks and both benches from it. Each of the 32 synchronous
+resets of the RTL was removed in turn and judged by the four-state checks and
+by the reset runs of both benches, from a start of zeros and from three random
+start states (``make engine-random-start`` and ``make tile-random-start``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - resets
+     - four-state, top
+     - four-state, tile
+     - engine bench `+test=reset`
+     - tile bench `+test=reset`
+   * - decode (2), FIFO pointers and port valid (2), sequencer relay, stream
+       input port ready, unload state, credits and tags (3), west strip
+     - fail
+     - not run
+     - fail
+     - not run
+   * - FIFO `res_last`, sequencer, stream input occupancy
+     - fail
+     - not run
+     - pass
+     - not run
+   * - unload end event, value delay valid stages
+     - pass
+     - not run
+     - fail
+     - not run
+   * - tile input valid and unload select
+     - pass
+     - fail
+     - pass
+     - fail
+   * - tile pipeline valid flags (14: accumulator 3, dot product 3, maximum 2,
+       probability 2, score scaling 4)
+     - pass
+     - pass
+     - pass
+     - pass
+   * - broadcast source and side stage valid and select bits
+     - pass
+     - not run
+     - pass
+     - not run
+
+Every random start gave the same verdict as the start of zeros. The engine
+bench caught the unload end event and the value delay with its resets in each
+cycle from a pass's last value beat to its first result beat. Without either
+reset a pass end that was in flight reaches the unload after the reset, which
+reads the banks and sends result beats that no pass owes ahead of those of
+the next pass. The tile bench
+caught the tile's input valid and unload select flops with a read presented
+while the tile is in reset, which returned bank data instead of 0. Before these
+runs were added, 19 resets passed every check and run, and 16 still do:
+
+* the tile's 14 pipeline valid flags each clear one stage of a pipeline whose
+  other stages have their own reset. Removed alone, the flag lets one beat that
+  was in flight at the reset, or one random event from the start state, run
+  on. Such a beat writes the score buffer, the maximum, the accumulators or
+  the bank, and every pass writes each of these before it reads it (the first
+  key block sets the maximum, the first token clears the accumulators, and
+  the bank is read only after a pass captures it), so no port shows it;
+* the broadcast source and side stage deliver the same kind of stray beat or
+  unload select to the tiles. A stray read returns data that the centre merge
+  drops, because the unload's tags are reset and no read of a pass can be in
+  flight until a new pass ends.
+
+They stay in the design, because the Interface chapter loses everything in
+flight at a reset, but no test at the ports can show their need.

@@ -544,7 +544,6 @@ module engine_tb;
     int busy_from = 0;
     int era_end = -100;
     int last_accept = -100;
-    int enable_low_last = -100;
     int last_progress = 0;
 
     bit last_res_valid = 1'b0;
@@ -710,7 +709,7 @@ module engine_tb;
 
       if (busy_era && now >= busy_from && seq_busy !== 1'b1)
         fail($sformatf("seq_busy is %b with a series or results outstanding", seq_busy));
-      if (!busy_era && now >= era_end + 6 && now >= last_accept + 12 && now >= enable_low_last + 12 && seq_busy !== 1'b0)
+      if (!busy_era && now >= era_end + 6 && now >= last_accept + 12 && seq_busy !== 1'b0)
         fail($sformatf("seq_busy is %b with nothing outstanding", seq_busy));
 
       if (last_res_valid && !last_res_taken && res_valid === 1'b1 && seen !== last_res_beat)
@@ -735,8 +734,6 @@ module engine_tb;
         rst_n = 1'b1;
 
       seq_enable = enable_request;
-      if (!enable_request)
-        enable_low_last = next_edge;
 
       if (!kv_valid || offer_taken) begin
         if (gap_left > 0) begin
@@ -1060,6 +1057,22 @@ module engine_tb;
       stage_random_series(2, 16, 48);
       reset_engine(1);
       drain("series after a reset in the tail");
+
+      // a reset in each cycle from the last value beat of a pass to its first
+      // result beat, while the pass end travels through the value delay and
+      // the unload waits for the banks, after which nothing of the pass may
+      // come out
+      traffic(0, 1, 1, 0, 1);
+      for (int offset = 0; offset < 32; offset++) begin
+        random_series(1, 16, 16);
+        while (sent < stream.size())
+          @(posedge clk);
+        cycles(offset);
+        reset_engine(1);
+        wait_ready();
+      end
+      random_series(1, 20, 20);
+      drain("series after resets at the end of a pass");
     endtask
 
     // CONFIG beats alone at the edges of L and B; a good one opens a pass,
@@ -1218,6 +1231,8 @@ module engine_tb;
       cycles(300);
       if (sent > 2)
         fail($sformatf("%0d beats accepted with seq_enable low, expected at most 2", sent));
+      if (sent == 0 || seq_busy !== 1'b1)
+        fail($sformatf("seq_busy is %b with %0d beats of a held series accepted", seq_busy, sent));
       if (kv_ready !== 1'b0)
         fail("kv_ready high while the held series waits for seq_enable");
       if (results_checked != 0 || res_valid !== 1'b0)
@@ -1247,11 +1262,17 @@ module engine_tb;
         fail($sformatf("seq_done for pass A with %0d results awaited, expected %0d", expected.size(), PASS_BEATS));
       drain("series that lost seq_enable after it started");
 
-      // the next series waits for seq_enable again
+      // the next series waits for seq_enable again, and seq_busy stays low
+      // until its first beat is offered
+      cycles(100);
+      if (seq_busy !== 1'b0)
+        fail($sformatf("seq_busy is %b with seq_enable low and no beat accepted", seq_busy));
       taken = sent;
       done_count = results_checked;
       random_series(1, 20, 20);
       cycles(300);
+      if (seq_busy !== 1'b1)
+        fail($sformatf("seq_busy is %b with the first beats of a held series accepted", seq_busy));
       if (results_checked != done_count || res_valid !== 1'b0)
         fail("results appeared with the next series held back");
       if (sent - taken > 2)
@@ -1350,6 +1371,10 @@ module engine_tb;
       end
       void'($value$plusargs("cycle_limit=%d", cycle_limit));
 
+      // the reset run starts with the shortest reset, from whatever state
+      // the registers start in
+      if (test_name == "reset")
+        reset_left = 1;
       reset_engine(0);
       wait_ready();
       cycles(4);
@@ -1377,6 +1402,13 @@ module engine_tb;
   endclass
 
   engine_bench bench = new;
+
+  // Every output comes from a flop on the rising edge of clk, so none may move
+  // while clk is low. A clock gate whose clock pin is inverted would move its
+  // flops half a cycle early, which a check at the edges alone can't see.
+  always @(kv_ready or res_valid or res_data or res_last or seq_busy or seq_done or seq_error)
+    if (clk === 1'b0 && bench.cycle > 0)
+      bench.fail("an output changed while clk was low");
 
   // the design's inputs are written here and not from the class, so that
   // every write wakes the logic that reads them

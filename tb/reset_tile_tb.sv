@@ -5,6 +5,7 @@ module reset_tile_tb;
     // the tile's reset register takes rst_n, the control flops clear on the
     // next edge, and ul_data is registered once more
     localparam int LATENCY = 2;
+    localparam int INPUTS_UNKNOWN = 1;
     localparam int WATCH = 64;
 
     // clock
@@ -64,8 +65,10 @@ module reset_tile_tb;
         bc_usel = 1'b0;
     endtask
 
-    // The inputs stay unknown until the last cycle of reset. scan_en is held
-    // low throughout, because a scan flop with an unknown enable can't be reset.
+    // The inputs stay unknown until the tile's flops clear, one cycle after
+    // rst_n rises, because the top's own stages in front of the tile leave their
+    // unknown start state on that same edge. scan_en is held low throughout,
+    // because a scan flop with an unknown enable can't be reset.
     int reset_cycles;
     int errors;
 
@@ -83,7 +86,8 @@ module reset_tile_tb;
         rst_n = 1'b1;
 
         for (int cycle = 1; cycle <= LATENCY + WATCH; cycle++) begin
-            drive_idle();
+            if (cycle > INPUTS_UNKNOWN)
+                drive_idle();
             @(negedge clk);
             if (cycle >= LATENCY) begin
                 if ($isunknown(ul_data)) begin

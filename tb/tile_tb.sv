@@ -175,6 +175,7 @@ module tile_tb;
         int reset_drain = 0;
         int reset_left = 0;
         int reset_last_low = -1;
+        bit reset_in_reads = 0;
 
         function new();
             for (int i = 0; i <= VALUE_DELAY; i++)
@@ -577,12 +578,16 @@ module tile_tb;
             int request;
             int slot;
             bit reset_ended = 0;
+            bit tile_in_reset = 0;
 
             cycle++;
             check_unload(data, data_unknown);
 
             if (reset_request && reset_left == 0) begin
-                if (!reads_paused) begin
+                if (reset_in_reads) begin
+                    reset_left = reset_length;
+                    reset_request = 0;
+                end else if (!reads_paused) begin
                     reads_paused = 1;
                     reset_drain = UNLOAD_LATENCY + 1;
                 end else if (reset_drain > 0)
@@ -599,9 +604,15 @@ module tile_tb;
                     reset_last_low = cycle;
             end
 
-            // the top's stages are empty in the cycle after reset, and beats come from the next one
+            // The top's stages are empty in the cycle after reset, and beats come
+            // from the next one. In a reset during reads the stages still present
+            // the beats and the read of that cycle, as the top's own stages do,
+            // which leave reset together with the tile.
             if (reset_last_low >= 0 && cycle == reset_last_low + 1) begin
-                lose_everything();
+                if (reset_in_reads)
+                    tile_in_reset = 1;
+                else
+                    lose_everything();
                 reads_paused = 0;
                 if (check_from > cycle)
                     check_from = cycle + 1;
@@ -659,6 +670,14 @@ module tile_tb;
                 drive.ubeat = 5'(request % OTHER_TILE);
             else
                 drive.ubeat = 5'(random32());
+
+            // a read presented while the tile is in reset is not taken
+            if (tile_in_reset) begin
+                drive.usel = 1;
+                request_select[slot] = 0;
+                request_pass[slot] = -1;
+                lose_everything();
+            end
             return reset_ended;
         endfunction
 
@@ -1252,6 +1271,22 @@ module tile_tb;
                 wait_idle();
         end
         wait_idle();
+
+        // resets while the top reads the banks and the broadcast carries beats
+        bench.reset_in_reads = 1;
+        for (int i = 0; i < 6; i++) begin
+            int checked;
+            bench.drawn_series('{1, 17, 1}, '{40, 64, 20}, '{-1, -1, -1});
+            checked = bench.beats_checked;
+            while (bench.beats_checked < checked + 3 + 5 * i)
+                @(cycle_done);
+            reset_pulse(1);
+            bench.skip_config = i % 2 == 0;
+            bench.drawn_series('{1, 1}, '{48, 48}, '{i % 2 == 0 ? 0 : -1, -1});
+            bench.skip_config = 0;
+        end
+        wait_idle();
+        bench.reset_in_reads = 0;
     endtask
 
     task automatic test_random(int cycles);
