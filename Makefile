@@ -90,4 +90,4 @@ signoff: handoff
 	$(MAKE) signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
-                check-slvt flat-timing-routed check-ir-sum check-views
+                check-slvt flat-timing-routed check-views-timing check-ir-sum check-views

@@ -23,6 +23,14 @@ if {$env(CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
 read_sdc $env(SDC)
+
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so the registers behind the gates would go untimed in shift. The
+# case analysis on scan_en is lifted there, as in the layout flow, which times
+# the functional paths at the shift period as well.
+if {$env(MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 if {$env(CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
     set clocks "propagated through both levels' trees"
@@ -51,17 +59,20 @@ if {![llength $tiles]} {
 }
 
 # parasitics, the tile's file at each tile instance
-# A level without SPEF has wires of no delay, and only when that is asked for.
+# The nets that cross a tile's edge must come joined at the tile pins in the
+# top's file, with the tile's file stripped of its port nets. Read apart, the
+# timer keeps one part of each such net, and the wire to a load in the tile
+# has no delay.
 set parasitics {}
-if {$env(TOP_SPEF) ne ""} {
-    read_spef $env(TOP_SPEF)
-    lappend parasitics "top $env(TOP_SPEF)"
-}
 if {$env(TILE_SPEF) ne ""} {
     foreach tile $tiles {
         read_spef -path $tile $env(TILE_SPEF)
     }
     lappend parasitics "tiles $env(TILE_SPEF)"
+}
+if {$env(TOP_SPEF) ne ""} {
+    read_spef $env(TOP_SPEF)
+    lappend parasitics "top $env(TOP_SPEF)"
 }
 set missing {}
 if {$env(TOP_SPEF) eq ""} {
@@ -76,21 +87,144 @@ if {[llength $missing]} {
     }
     lappend parasitics "no SPEF for the [join $missing { and }], whose wires have no delay (FLAT_WITHOUT_SPEF=1)"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found ([0-9]+) unannotated} $annotation -> unannotated]} {
-    error "no count of unannotated drivers"
-}
 
 set misses 0
 note "flat timing of sanderling_attn, mode $env(MODE), corner $env(CORNER)"
 note "netlists: $env(TOP_NETLIST), and $env(TILE_NETLIST) for [llength $tiles] tiles"
 note "parasitics: [join $parasitics {, }]"
 note "clocks: $clocks"
-if {![llength $missing] && $unannotated} {
-    note "MISS $unannotated drivers without parasitics"
-    incr misses
-} else {
-    note "drivers without parasitics: $unannotated"
+
+# instance names hold brackets, which a pattern takes as a set
+proc escaped {tile} {
+    string map {[ \\[ ] \\]} $tile
+}
+
+# leaf pins and ports on a pin's net, through the hierarchy
+proc connected {pin} {
+    set pins {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {![$other is_hierarchical]} {
+            lappend pins $other
+        }
+    }
+    $iterator finish
+    return $pins
+}
+
+# drivers without parasitics
+# A driver that loads nothing (an unused adder output, a net with one pin) has
+# no wire to time. Every other one is a miss.
+if {![llength $missing]} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set section ""
+    set counts {}
+    set listed {}
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            set section $kind
+            dict set counts $kind $count
+            dict set listed $kind {}
+        } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+            dict lappend listed $section $name
+        } elseif {[regexp {^  +\S+$} $line] && $section eq "partially unannotated"} {
+            continue
+        } elseif {[string trim $line] ne ""} {
+            error "annotation report line not understood: $line"
+        }
+    }
+    foreach kind {unannotated "partially unannotated"} {
+        if {![dict exists $counts $kind] || [dict get $counts $kind] != [llength [dict get $listed $kind]]} {
+            error "annotation report gives no whole list of $kind drivers"
+        }
+    }
+    set loadless 0
+    set loaded {}
+    foreach name [dict get $listed unannotated] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1} {
+            error "unannotated driver $name not found"
+        }
+        set loads 0
+        foreach other [connected $pin] {
+            incr loads [$other is_load]
+        }
+        if {$loads} {
+            lappend loaded $name
+        } else {
+            incr loadless
+        }
+    }
+    set partial [dict get $listed "partially unannotated"]
+    note "drivers without parasitics: $loadless that drive nothing, [llength $loaded] that drive a load"
+    if {[llength $loaded]} {
+        note "MISS [llength $loaded] drivers with loads but without parasitics, such as [lrange $loaded 0 4]"
+        incr misses
+    }
+    if {[llength $partial]} {
+        note "MISS [llength $partial] drivers with some loads without parasitics, such as [lrange $partial 0 4]"
+        incr misses
+    }
+
+    # wires into the tiles: a load that the top's net reaches without delay
+    # was left out of that net's parasitics
+    set crossing 0
+    set constant 0
+    set undriven 0
+    set ideal {}
+    foreach tile $tiles {
+        set prefix $tile/
+        foreach tile_pin [get_pins [escaped $tile]/* -filter "direction == input"] {
+            set drivers {}
+            set loads {}
+            foreach pin [connected $tile_pin] {
+                if {[$pin is_driver]} {
+                    lappend drivers $pin
+                } elseif {[string first $prefix [get_full_name $pin]] == 0} {
+                    lappend loads $pin
+                }
+            }
+            if {[llength $drivers] != 1} {
+                incr undriven
+                continue
+            }
+            set driver [lindex $drivers 0]
+            foreach pin $loads {
+                set same 1
+                foreach arrival {arrival_max_rise arrival_max_fall} {
+                    set from [get_property $driver $arrival]
+                    if {![string is double -strict $from] || abs($from) > 1e6} {
+                        set same -1
+                        break
+                    }
+                    if {[get_property $pin $arrival] != $from} {
+                        set same 0
+                    }
+                }
+                if {$same < 0} {
+                    incr constant
+                    continue
+                }
+                incr crossing
+                if {$same} {
+                    lappend ideal [get_full_name $pin]
+                }
+            }
+        }
+    }
+    if {!$crossing} {
+        error "no net from the top into a tile was found"
+    }
+    if {[llength $ideal]} {
+        note "MISS [llength $ideal] of $crossing loads in the tiles reached without wire delay, such as [lrange $ideal 0 4]"
+        incr misses
+    } else {
+        note "loads in the tiles on the top's nets: $crossing, each with its wire ($constant more on constant nets, $undriven tile pins without one driver)"
+    }
 }
 
 # registers on each side of the tiles' edges
@@ -110,22 +244,51 @@ foreach cell [all_registers -cells] {
 }
 note "registers: [llength $top_registers] in the top, [llength $tile_registers] in the tiles, $latches lockup latches left out"
 
-# a kind of path that has no path can't be judged, and stops the run
 proc worst_path {delay args} {
     set ends [find_timing_paths -path_delay $delay {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} {
-        error "no $delay path of this kind"
+        return {}
     }
     set end [lindex $ends 0]
     list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
         [get_full_name [get_property $end endpoint]]
 }
 
-# setup is judged at ss and hold at every corner, and a miss is a MISS line
+# path classes across the tiles' edges, by the tile pins that they pass
+# A class must have paths in the modes named, and setup is judged at ss and
+# hold at every corner.
+set classes {
+    top-to-tile broadcast {bc_*}            {func shift}
+    top-to-tile reset     {rst_n}           {func shift}
+    top-to-tile scan      {scan_in* scan_en} {shift}
+    tile-to-top unload    {ul_*}            {func shift}
+    tile-to-top scan      {scan_out*}       {shift}
+}
 foreach {delay check judged} [list max setup [expr {$env(CORNER) eq "ss"}] min hold 1] {
-    foreach {kind from to} [list top-to-tile $top_registers $tile_registers tile-to-top $tile_registers $top_registers] {
-        lassign [worst_path $delay -from $from -to $to] slack start end
-        set line [format "%s %s: worst slack %.1f ps, from %s to %s" $check $kind $slack $start $end]
+    foreach {kind class ports modes} $classes {
+        set through {}
+        foreach tile $tiles {
+            foreach port $ports {
+                lappend through {*}[get_pins -quiet [escaped $tile]/$port]
+            }
+        }
+        if {$kind eq "top-to-tile"} {
+            set ends [list -from $top_registers -to $tile_registers]
+        } else {
+            set ends [list -from $tile_registers -to $top_registers]
+        }
+        set worst [worst_path $delay {*}$ends -through $through]
+        if {![llength $worst]} {
+            if {$env(MODE) in $modes} {
+                note "MISS $check $kind $class: no path"
+                incr misses
+            } else {
+                note "$check $kind $class: no path in this mode"
+            }
+            continue
+        }
+        lassign $worst slack start end
+        set line [format "%s %s %s: worst slack %.1f ps, from %s to %s" $check $kind $class $slack $start $end]
         if {$judged && $slack < 0} {
             note "MISS $line"
             incr misses

@@ -4,11 +4,13 @@ Flat timing across the hierarchy
 Target ``make flat-timing`` (flat_MODE_CORNER.rpt and .log in build/checks). The
 script links the top's netlist with every tile as the tile's own netlist and
 times one mode at one corner in each session, with the top's constraints. It
-reports the worst setup and hold slack of the paths from the top's registers
-into a tile and from a tile back into the top's registers, and the count of
-hold buffers in each level. Setup is judged at SS and hold at both corners.
-The lockup latches are left out in `func`, since they carry only the scan
-hops.
+reports the worst setup and hold slack of each class of path across a tile's
+edge, named by the tile pins that the class passes (broadcast, reset and scan
+into the tiles, unload and scan out of them), and the count of hold buffers in
+each level. Setup is judged at SS and hold at both corners. The lockup latches
+are left out in `func`, since they carry only the scan hops. With both levels'
+SPEF it also fails on any driver with a load that has no parasitics, and on
+any load inside a tile that the top's net reaches without wire delay.
 
 Three runs were made (logs under build/checks/place, final and top_route):
 
@@ -162,3 +164,203 @@ the two SPEF files. About 350 of them are nets with a single pin (31 in the
 top, 20 in each tile), which have no wire; the rest were not traced, so their
 wires count as ideal and the figures above leave them out. The setup slack
 of 0 at SS is where the top's lockup latches borrow time.
+
+Every net annotated
+-------------------
+
+The 783 drivers without parasitics of the run above are no fault of the
+extraction. Every net of either netlist with two pins or more has its D_NET
+under the same name in its level's SPEF, and the 783 drive nothing: 48 adder
+outputs in each tile and one in the top that synthesis leaves unused (28 of
+them with no net, 20 on a net of one pin), and 14 repair buffers in the top
+whose outputs reach no load (``rebuffer103`` and others, from the
+placement's repair). They carry no wire that timing could miss. The check
+now counts a driver only when it has a load.
+
+The fault that the count hid lies in the nets that cross a tile's edge. The
+top's SPEF ends each of them at the tile pin, and the tile's SPEF starts at
+the tile's port. sta keeps one parasitic network for a net across the
+hierarchy, so with the two files read one after the other the wire on one side
+of the pin is lost. In the runs above, which read the tile's file last, the
+reset's load in tile 11 was reached with no wire delay and without its pin
+capacitance, and report_parasitic_annotation counted no such driver. Read the
+other way round, on the new top, the report counts 6,156 drivers whose loads
+are only partly annotated, and all 4,096 loads in the tiles on the top's nets
+are reached with no wire delay. On the routed top of the run above, the wire from the top's last
+repeater to the reset's port buffer in tile 11, for example, goes from 0.00
+to 1.43 ps once joined, and the load on that repeater from 2.91 to 3.62 fF.
+
+checks/stitch_spef.py now joins the two parts of every such net at the tile
+pin, in a copy of the top's SPEF, and strips the port nets from a copy of the
+tile's SPEF (build/checks/routed/joined_top_CORNER.spef and
+joined_tile_CORNER.spef). ``flat-timing-routed`` makes both copies from the
+top's and the tile's SPEF of each corner, so that it runs again on any new
+layout of either level. The script fails on a driver that has a load and no
+parasitics, on one whose loads are partly annotated, and on a load inside a
+tile that the top's net reaches without wire delay (the arrival at the load
+equal to the arrival at its driver), and it stops on any line of the
+annotation report that it does not parse. In `shift` it lifts the case
+analysis on ``scan_en``, because the timer passes no clock edge through a
+clock gate whose test enable is held at 1 and the scan hops into and out of
+the tiles would otherwise go untimed.
+
+The runs are on the routed top of the cell-growth run (run record top-cells:
+36,355 cells, 2,516 hold buffers), copied from build/sanderling_attn
+(route.v, route.spef) to build/flatsta/snapshot so that the four runs see
+one layout, and on the signed-off tile (its final netlist and SPEF at each
+of the 16 instances). The logs are flat_MODE_CORNER.log in
+build/flatsta/routed.
+
+::
+
+   drivers without parasitics: 783 that drive nothing, 0 that drive a load
+   loads in the tiles on the top's nets: 4096, each with its wire (32 more on constant nets, 0 tile pins without one driver)
+   hold top-to-tile broadcast: worst slack 39.3 ps, from u_west_stage.u_stage.bc_ttok[1]$_DFF_P_/QN to g_tile[3].u_tile/tap_token[1]$_DFF_P_/D
+   hold tile-to-top unload: worst slack 56.3 ps, from g_tile[3].u_tile/ul_data[18]$_SDFF_PP0_/QN to u_west_stage.u_stage.return_data[18]$_DFF_P_/D
+   flat timing func ff: pass
+
+All four runs pass. Worst slack in ps of each path class, against the DR-5
+figures of the run above (top of commit 3fe993b, SPEF files read apart) and
+against the new top with its files read apart at FF (the run that shows the
+check failing, below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - DR-5 record, SS
+     - DR-5 record, FF
+     - new top, apart, FF
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - setup, broadcast into tiles
+     - +53.9 (all classes)
+     - not judged
+     - not judged
+     - +149.1
+     - not judged
+     - +9,211.6
+     - not judged
+   * - setup, reset into tiles
+     -
+     -
+     -
+     - +232.0
+     -
+     - +9,294.5
+     -
+   * - setup, scan into tiles
+     -
+     -
+     -
+     - +233.4
+     -
+     - +4,677.5
+     -
+   * - setup, unload out of tiles
+     - +128.9 (all classes)
+     -
+     -
+     - +117.7
+     -
+     - +9,180.2
+     -
+   * - setup, scan out of tiles
+     -
+     -
+     -
+     - no path
+     -
+     - +4,539.6
+     -
+   * - hold, broadcast into tiles
+     - +108.9 (all classes)
+     - +34.0 (all classes)
+     - +41.2
+     - +114.1
+     - +39.3
+     - +114.1
+     - +39.3
+   * - hold, reset into tiles
+     -
+     -
+     - +70.7
+     - +153.4
+     - +74.3
+     - +153.4
+     - +74.3
+   * - hold, scan into tiles
+     -
+     -
+     - +74.6
+     - +174.6
+     - +77.8
+     - +174.6
+     - +77.8
+   * - hold, unload out of tiles
+     - +121.9 (all classes)
+     - +59.9 (all classes)
+     - +47.4
+     - +109.1
+     - +56.3
+     - +109.1
+     - +56.3
+   * - hold, scan out of tiles
+     -
+     -
+     -
+     - no path
+     - no path
+     - +213.7
+     - +118.4
+   * - setup, all paths
+     - 0.0
+     - +160.2
+     - +167.0
+     - +8.3
+     - +166.6
+     - +3,285.2
+     - +4,716.2
+   * - hold, all paths
+     - +20.2
+     - +6.5
+     - +8.3
+     - +16.3
+     - +8.3
+     - +16.3
+     - +8.3
+
+Joining the wires moves the hold at FF by a few ps either way: the clock
+net into each tile gains its wire too, so the tile's registers are clocked
+later, which takes 1.9 ps from the broadcast into the tiles and gives 8.9 ps
+to the unload out of them. DR-5 holds on the new top with every net
+annotated: the least hold across a tile's edge is +39.3 ps at FF, on the
+broadcast token into tile 3, and the least setup is +117.7 ps at SS, on the
+unload from tile 11. The new top holds 2,516 hold buffers against 6,366 in
+the DR-5 record, and the tiles 21,440 (1,340 each). In `func` no path leaves
+a tile through ``scan_out``, whose first register is a lockup latch that the
+mode leaves out; `shift` times those hops.
+
+The check was seen to fail on a bad input: the new top's SPEF with three
+D_NETs taken out and the two files read apart, at FF in `func`
+(build/flatsta/bad/flat_func_ff.rpt):
+
+::
+
+   MISS 3 drivers with loads but without parasitics, such as {u_centre.u_result_fifo.res_data\[1\]$_DFF_P_/QN} ...
+   MISS 6156 drivers with some loads without parasitics, such as _16655_/Y _16664_/Y _16912_/Y _16921_/Y _17265_/Y
+   MISS 4096 of 4096 loads in the tiles reached without wire delay, such as {g_tile[0].u_tile/input1765/A} ...
+   flat timing func ff: 3 misses
+
+Before the case analysis on ``scan_en`` was lifted in `shift`, the shift
+runs gave four MISS lines, ``no path`` for every scan class.
+
+Not run: the 14 dead repair buffers are still in the top, since the layout
+scripts are not changed here, and the `func` runs were made before two edits
+of the script that leave `func` alone (the parse of the partly annotated
+list and the case analysis in `shift`). The tile-side wire of the nets out of
+the tiles is joined as well, but no check tells it from a missing one, since
+the top's loads were annotated either way. The runs took 7 to 8 minutes and
+up to about 9 GB each in sta at 4 threads, on a machine shared with other runs.
