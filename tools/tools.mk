@@ -10,6 +10,14 @@ THREADS ?= 4
 # simulate: $(call sim_run,FILELIST,TOP,SEED,PLUSARGS)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
+# simulate a netlist with the kit's delays, and record activity over a window
+# of time: $(call sim_activity,FILELIST,TOP,SEED,PLUSARGS,SAIF,SCOPE,FROM,UNTIL)
+# The kit's cell models set 1 ns/10 ps and the benches no timescale, so one is
+# set for all. A run stopped at UNTIL exits 1, so its status line is checked.
+sim_run_timed = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --timescale-override 1ns/1ps -nospecify $(4)
+sim_activity = { $(call sim_run_timed,$(1),$(2),$(3),--activity $(5) --activity-scope $(6) --activity-from $(7) \
+    -timeout $(8) +vcd_arrays --status $(5).status --status-ended $(4)); grep -qx 'timeout $(8)' $(5).status; }
+
 # place and route: $(call pnr_run,SCRIPT,LOG)
 # PNR_HOOK holds the tool's own settings that a layout stage sources
 PNR_HOOK = tools/pnr_hook.tcl
