@@ -10,6 +10,7 @@ include tools/equiv.mk
 -include tb/engine.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/power.mk
 -include checks/views.mk
 -include checks/checks.mk
 -include checks/timing.mk
@@ -87,7 +88,7 @@ handoff: route-tile views-tile gds-top final-top views-top
 signoff: handoff
 	$(SIGNOFF) run signoff/attn_tile.toml --out $(BUILD)/signoff/attn_tile
 	$(SIGNOFF) run signoff/sanderling_attn.toml --out $(BUILD)/signoff/sanderling_attn
-	$(MAKE) signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
+	$(MAKE) -k signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
                 check-slvt flat-timing-routed check-views-timing check-ir-sum check-views

@@ -1,0 +1,219 @@
+Power from the sustained workload
+=================================
+
+Where sign-off's figure comes from
+----------------------------------
+
+The sign-off command's power check (``signoff help layout``, section
+"power") simulates "the workload" of a level's bench on its final netlist and
+annotates every pin from that run. Neither configuration sets a `[power]`
+table, so each level takes its bench's run named *workload*, or else its first
+run (``signoff help function``, section "bench"). The run folders show what
+that gave.
+
+* The top (build/signoff-top-whole3/activity) ran the engine bench with
+  ``+test=workload`` on the routed top's netlist, every tile as RTL, over the
+  whole run of 46.7 us, reset, fill and drain included. Its own cells are
+  annotated from that run.
+* The tile bench has no workload run, so the tile (build/signoff-tile-whole)
+  took its first run, ``+test=directed``: 4.6 us of short passes, resets and
+  idle unload cycles.
+* The top counts each tile instance with the tile's own figure, so 168.7 mW
+  of the top's 211.1 mW rest on the directed run and not on the workload.
+
+::
+
+   attn_tile        power: 10.54 mW on the run test=directed, mode func, corner TT
+   sanderling_attn  power: 211.1 mW on the run test=workload, mode func, corner TT
+                    note: each attn_tile counts with the 10.54 mW of its own run
+
+Analysis with the workload's activity
+-------------------------------------
+
+``make power-workload`` (flow/power.mk, scripts in flow/power/) runs the
+engine bench's workload run in the simulator three times. The first run goes
+to its end and must pass with a pass period of 16,449 cycles. The other two
+are stopped at the end of a window of one pass period of steady traffic,
+cycles 17,000 to 33,449, and dump the switching activity of every signal
+below the design in it. One runs on the RTL, the other on the routed
+netlists of the top and of the tile in all 16 tile instances. The window
+starts after the first pass's results are captured. Started at cycle 16,500,
+the result bank's registers were still X for about 51 cycles, and the
+analysis stopped on it.
+
+Both levels are then analysed at TT (0.70 V, 25 C) with their SPEF, the
+`func` constraints at 937.5 ps and propagated clocks, once from each dump.
+
+* From the netlists' dump every net is annotated at its driver by its name.
+  Each tile instance is analysed with its own activity, and the top with its
+  own cells and wires, the tiles standing in by their model.
+* From the RTL's dump only registers and ports keep their names. Every
+  flop's QN (with the register's duty inverted), every clock gate's output,
+  every input port and, at the top, every tile output is annotated, and the
+  activity of all other nets is propagated through the logic.
+
+.. list-table:: Power at TT, workload window, every net from the netlists' dump (mW)
+   :header-rows: 1
+
+   * - level
+     - internal
+     - switching
+     - leakage
+     - total
+   * - tile, mean of 16 (range 14.23 to 14.76)
+     - 8.740
+     - 5.775
+     - 0.042
+     - 14.556
+   * - 16 tiles
+     - 139.83
+     - 92.39
+     - 0.670
+     - 232.90
+   * - top cells and wires
+     - 16.63
+     - 17.67
+     - 0.042
+     - 34.35
+   * - macro
+     - 156.47
+     - 110.07
+     - 0.712
+     - 267.24
+
+The macro draws 267.2 mW in steady traffic, 382 mA per rail at 0.70 V. The
+tile draws 38% more than the directed run that sign-off counts for it.
+
+.. list-table:: Share of nets by the origin of their activity
+   :header-rows: 1
+
+   * - level, dump
+     - nets
+     - from the dump
+     - propagated
+     - clock tree
+   * - tile, netlists
+     - 28,730
+     - 28,601 (99.6%)
+     - 28 adder carry outputs that drive nothing
+     - 101
+   * - tile, RTL
+     - 28,730
+     - 8,237 (28.7%), of which 7,980 flops and clock gates and 257 ports
+     - 20,392 (71.0%)
+     - 101
+   * - top, netlists
+     - 38,738
+     - 38,361 (99.0%)
+     - 0
+     - 377
+   * - top, RTL
+     - 38,738
+     - 9,397 (24.3%), of which 7,016 flops and clock gates, 269 ports and
+       2,112 tile outputs
+     - 28,948 (74.7%), 16 constant
+     - 377
+
+Clock tree nets carry the clock's own activity. At the top, 2,076 nets of
+the netlists' dump (1,935 registers of the RTL's) are X through the whole
+window, the result FIFO entries that a sink that is always ready never
+fills, and are taken as static.
+
+Propagation against the dump
+----------------------------
+
+The same analysis was run on the tile bench's directed run, the run that
+sign-off measures, to compare the two ways of annotating with sign-off's own.
+
+.. list-table:: Tile power at TT (mW)
+   :header-rows: 1
+
+   * - run
+     - sign-off
+     - netlist's dump
+     - registers of the RTL, propagated
+   * - tile bench, ``+test=directed``, whole run
+     - 10.54
+     - 10.57
+     - 16.84
+   * - engine bench, workload window, mean tile
+     - not measured
+     - 14.56
+     - 25.22
+   * - engine bench, workload window, top
+     - not measured
+     - 34.35
+     - 34.36
+
+Annotated from the netlist's dump, the tile comes within 0.2% of sign-off's
+figure. Propagated from the registers, the tile's combinational power comes
+out more than twice too high (8.1 mW against 3.3 mW on the directed run),
+because the probabilities of the adder trees' and alignment shifters' inputs
+are taken as independent. The top, which is registers, repeaters and the
+unload merge, comes out the same both ways. The figures of the first table
+therefore come from the netlists' dump, and the propagated ones stand beside
+them in build/power/power.rpt.
+
+SLVT share
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - SLVT
+     - share of cells
+     - share of leakage
+     - share of dynamic power
+   * - tile
+     - 27,365
+     - 1,067
+     - 3.9%
+     - 36.0%
+     - 3.3%
+   * - top
+     - 36,355
+     - 658
+     - 1.8%
+     - 29.3%
+     - 2.7%
+   * - macro
+     - 474,195
+     - 17,730
+     - 3.7%
+     - 35.6%
+     - 3.2%
+
+Fillers and taps are not counted. The share is within the specification's
+28%, and the SLVT cells give about a third of the leakage, which is 0.3% of
+the power.
+
+Inputs and what was not checked
+-------------------------------
+
+The run read the tile of run record tile-signoff and the top as routed at
+12:36 on the working tree of commit 2eba3fe, with 36,355 cells where the
+routed top of top-signoff had 51,745 by the same count. The engine bench was
+that of the working tree. The
+simulation on the RTL took 15 s, the one on the netlists 7 minutes to the
+window's end, and the analysis 40 s. Earlier, with the tile's netlist in
+every instance and the top as RTL, the whole workload run passed (BENCH PASS);
+the run with the top's netlist was stopped at the window's end and printed no
+error until then.
+
+* The dumps carry no delays, so glitch power is not counted, as in sign-off.
+* Only TT was analysed. The IR drop was not recomputed at this power. The
+  top's sign-off drop was taken at 10.54 mW a tile, and at 14.56 mW it will
+  be higher.
+* The SPEF gives no parasitics for 48 drivers of the tile (adder outputs that
+  drive nothing) and 14 repair buffers and one adder output of the top, whose
+  wires then count as their pins alone.
+* The workload keeps the source valid and the sink ready, so the window
+  holds no stall, and the power of a stalled or idle engine was not measured.
+
+The analysis was seen to fail on a window that starts at cycle 16,500 (X in
+the result bank), on a window past the end of the run (the run did not reach
+the window's end), on a pass length other than 16,449 cycles, on the top's
+netlist given as the tile's (no module attn_tile), and on the netlist matched
+net by net against the RTL's dump (38,326 nets of the top missing).
