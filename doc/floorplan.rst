@@ -223,7 +223,10 @@ Power grid
 
 The top's rows carry the tile's M1 and M2 rails and M5 straps every 5.4 um.
 M6 straps of 0.288 um every 10.8 um join the tiles' M5 straps, and M7 straps
-of 0.544 um every 21.6 um carry the stacks. The broadcast runs on M6 and its
+of 0.544 um every 21.6 um carry the stacks. The west strip, every channel and the centre
+get further M7 pairs about 10.8 um apart (21 pairs at 16 tiles), none over
+the tiles, because the drop was mostly along the M6 straps between M7 straps
+(run record top-ir). The broadcast runs on M6 and its
 drops on M7, so those two layers hold only sparse straps. M8 and M9 carry no
 signal and form the mesh, with straps of 1.6 um every 10.8 um on M8 and every
 21.6 um on M9. The M9 straps are the macro's supply pins, where the NPU grid

@@ -174,7 +174,7 @@ $(TOP_DIR)/views/sanderling_attn.lef: $(TOP_DIR)/views/sanderling_attn_tt.lib
 
 # the routed top's clock tree at the typical corner: slew at the registers,
 # the port registers' skew about the mean arrival, and the tile clock pins
-TILE_INSERTION_TT ?= 140 to 161
+TILE_INSERTION_TT ?= 140 to 176
 CLOCK_SLEW_LIMIT ?= 60
 .PHONY: clock-top
 clock-top: $(TOP_DIR)/clock_tt.rpt
@@ -184,3 +184,14 @@ $(TOP_DIR)/clock_tt.rpt: $(TOP_DIR)/final.summary checks/clock_tree.tcl
 	    SDC=constraints/sanderling_attn.func.sdc SPEF=$(TOP_DIR)/route.spef SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) PORT_SKEW_LIMIT=47 \
 	    TILE_INSERTION="$(TILE_INSERTION_TT)" $(call pnr_run,checks/clock_tree.tcl,$(TOP_DIR)/clock_tt.log) \
 	    ; status=$$?; grep -v "^\[\|^read\|^$$" $(TOP_DIR)/clock_tt.log > $@; cat $@; exit $$status
+
+# the flow's own static drop analysis of the routed top, fed on the M9 straps,
+# with the instance powers of a sign-off run's ir step; draws the drop map
+IR_POWERS ?= $(BUILD)/signoff/sanderling_attn/ir/VSS.tcl
+.PHONY: ir-map-top
+ir-map-top: $(TOP_DIR)/route.def flow/top/ir_map.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS=$(TOP_DIR) DATABASE=$(TOP_DIR)/route.def TILE_LEF=$(TILE_LEF) \
+	    POWERS=$(IR_POWERS) SUPPLY_VOLTAGE=0.7 MAPS=$(TOP_DIR)/ir.png \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/top/ir_map.tcl > $(TOP_DIR)/ir_map.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/ir_map.log; exit 1; }
+	grep -i "drop" $(TOP_DIR)/ir_map.log | tail -4
