@@ -552,7 +552,7 @@ Top pipeline
      - west strip, centre, side stage, tile input (the top's own logic uses
        copies at the same depth)
    * - tile clock insertion delay
-     - 186 to 219 ps at SS, 139 to 164 ps at TT, 112 to 133 ps at FF, from
+     - 187 to 236 ps at SS, 140 to 176 ps at TT, 113 to 142 ps at FF, from
        the clock pin to the earliest and latest register
      - read from the routed tile's Liberty views; the top clocks its
        tile-facing registers that much later

@@ -195,3 +195,10 @@ ir-map-top: $(TOP_DIR)/route.def flow/top/ir_map.tcl
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/top/ir_map.tcl > $(TOP_DIR)/ir_map.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/ir_map.log; exit 1; }
 	grep -i "drop" $(TOP_DIR)/ir_map.log | tail -4
+
+# the pictures of the documents, scaled from the routed layouts' own
+.PHONY: figures
+figures: $(TILE_DIR)/final.png $(TOP_DIR)/route.png
+	convert $(TILE_DIR)/final.png -resize 480x doc/figures/tile_route.png
+	convert $(TOP_DIR)/route.png -resize 1600x doc/figures/top_route.png
+	convert $(TOP_DIR)/route_west.png -resize 750x doc/figures/top_route_west.png

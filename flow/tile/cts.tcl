@@ -25,6 +25,15 @@ foreach size $env(CTS_BUFFERS) {
 }
 clock_tree_synthesis -buf_list $clock_buffers -max_slew $env(CTS_MAX_SLEW) -max_skew $env(CTS_MAX_SKEW)
 repair_clock_nets
+
+# The accumulators' gates are clocked one small buffer late, so that the
+# result bank's copy of each row, one inverter from the accumulator flops,
+# holds without a buffer of its own. Paths into the accumulators have the
+# hold slack to pay for it.
+foreach gate [get_cells u_accumulator.g_gate*.u_gate.u_icg] {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_[lindex $env(VT_TAGS) 0] \
+        -load_pins [get_pins [get_full_name $gate]/CLK] -buffer_name accumulator_clock -net_name accumulator_clock
+}
 estimate_parasitics -placement
 report_cts -out_file $results/cts.rpt
 
@@ -39,7 +48,10 @@ estimate_parasitics -placement
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+# the kit's hold buffers serve hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -29,7 +29,10 @@ if {$setup < -$env(ROUTE_GIVE_UP)} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+# the kit's hold buffers serve hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/grt.congestion.rpt
 check_placement
