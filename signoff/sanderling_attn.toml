@@ -41,3 +41,10 @@ reason = "lockup latches where a scan chain leaves a tile; open while the clock 
 what = "unread_input"
 names = ["kv_side[48]", "kv_side[49]", "kv_side[50]", "kv_side[51]", "kv_side[52]", "kv_side[53]", "kv_side[54]", "kv_side[55]", "kv_side[56]", "kv_side[57]", "kv_side[58]", "kv_side[59]", "kv_side[60]", "kv_side[61]", "kv_side[62]", "kv_side[63]"]
 reason = "sideband bits 63 to 48 carry no field in any beat kind and are ignored, as the Interface chapter's beat table states"
+
+# Each tile draws the power of the engine bench's sustained workload, as the
+# routed tile measures it with every net annotated (run record
+# power-workload); its own sign-off run takes the tile bench's shorter
+# directed run, which gives 10.54 mW.
+[power]
+macro_mw.attn_tile = 14.56
