@@ -136,6 +136,12 @@ M5, 0.12 um wide and 0.072 um apart, repeat every 5.4 um over the whole height
 and are the tile's supply pins. The top reaches them from M6. Tap cells stand
 every 25 um in alternate rows, with end caps at both ends of every row.
 
+.. figure:: figures/tile_route.png
+   :width: 240
+
+   The routed tile (run record tile-hold), 73.6 x 105.3 um, with its 16 lane
+   columns lit.
+
 Scan
 ~~~~
 
@@ -211,6 +217,13 @@ Tiles west of the centre are mirrored (MY) and those east of it are not (R0),
 so every pin edge faces the centre. The figures are those of run record
 top-floorplan.
 
+.. figure:: figures/top_route_west.png
+   :width: 480
+
+   The west end of the routed top (run record top-cells, rebuilt on the tile
+   of run record tile-hold): the west strip, tiles 0 to 3 and their channels,
+   with the M5 to M7 signal wires.
+
 The regions are inclusive. The west stage stands in tile 3's channel and the
 east stage in tile 12's, each in the half of its channel (4.968 um) that faces
 its tile's pins, and both near stages stand in the centre. The margins above
@@ -231,6 +244,12 @@ drops on M7, so those two layers hold only sparse straps. M8 and M9 carry no
 signal and form the mesh, with straps of 1.6 um every 10.8 um on M8 and every
 21.6 um on M9. The M9 straps are the macro's supply pins, where the NPU grid
 lands.
+
+.. figure:: figures/top_ir.png
+   :width: 800
+
+   Static drop on VSS at the cells of the routed top with the M7 pairs beside
+   the tiles (run record top-ir), drawn by ``make ir-map-top``.
 
 Scan
 ~~~~

@@ -158,7 +158,68 @@ dash means that the stage did not reach the figure.
      - -
      - -
      - -
+   * - :doc:`cells-account`
+     - both levels, ``account``
+     - 1a98436 (read the layouts of 3fe993b and 4ed1120)
+     - cell account by stage, step and path class
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`top-cells`
+     - `sanderling_attn`, ``views-top gds-top``
+     - ac49981
+     - routed, extracted: 36,355 cells
+     - 0 (worst +6.0)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+   * - :doc:`top-ir`
+     - `sanderling_attn`, ``ir-map-top`` on grid copies
+     - 2d2ebc0
+     - the flow's drop analysis: VDD 1.82%, VSS 1.93%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`tile-hold`
+     - `attn_tile`, ``route-tile views-tile``
+     - 8982540
+     - routed, 26,507 cells, 573 hold cells
+     - 0 (worst +32.8)
+     - 0
+     - +8.1
+     - 0 edges short of tracks
+     - 0
+     - 4,858.6
+   * - :doc:`tile-signoff`
+     - `attn_tile`, whole sign-off with --record
+     - 8982540
+     - SIGNOFF PASS, rebuilt tile
+     - 0 (worst +39.8)
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 4,858.6
+   * - :doc:`power-workload`
+     - both levels, ``power-workload``
+     - f4554c1
+     - TT power from the workload: 267.2 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
-:doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt` and
-:doc:`checks-flat-timing`.
+:doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
+:doc:`checks-flat-timing`, :doc:`checks-views`,
+:doc:`checks-views-timing`, :doc:`bench-reset` and :doc:`bench-mutants`.

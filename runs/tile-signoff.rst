@@ -94,3 +94,22 @@ It took under six minutes and signed the tile off::
 Every other check (lock, design, size, structure, grid, crossings,
 parasitics, electrical, corners, routing, power, exceptions, constrained, sdc
 and rtl) passed as well. The figures were recorded in runs/signoff.csv.
+
+Rebuilt tile
+------------
+
+The tile of run record tile-hold (commit 8982540), ``signoff run
+signoff/attn_tile.toml --record --out build/signoff/attn_tile``, in about
+four minutes::
+
+   PASS  slack        30 of 30 items passed, 98 s
+   PASS  ir           2 of 2 items passed, 240 s
+   PASS  drc          3 of 3 items passed, 243 s
+   PASS  mutants      2 of 2 items passed, 250 s
+   figures: synth_cells=23974 die_area_um2=7750.3 core_area_um2=7670.8 cell_area_um2=4858.6 wire_length_um=2.1522e+05 power_mw=10.453 period_ns=0.9375 setup_slack_ns=0.039817 hold_slack_ns=0.00769 timed_endpoints=32092 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Static drop is VDD 0.21% and VSS 0.20% against the tile's 0.4% share. The
+mutation check caught 28 of 30 and 18 of 20 in control; the survivors are
+listed in signoff/pending. The die-area goal (at most 7,750.3 um2) passed.
+The figures were recorded in runs/signoff.csv.
