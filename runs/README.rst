@@ -218,6 +218,16 @@ dash means that the stage did not reach the figure.
      - -
      - -
      - -
+   * - :doc:`top-signoff`
+     - `sanderling_attn`, whole sign-off with --record (fourth run)
+     - 091d4b4
+     - SIGNOFF PASS
+     - 0 (worst +29.9)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,960
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

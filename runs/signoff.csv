@@ -13,15 +13,15 @@ attn_tile,timed_endpoints,32092
 attn_tile,wire_length_um,215220
 sanderling_attn,bench_cycles,49711
 sanderling_attn,bench_pass_cycles,16449
-sanderling_attn,cell_area_um2,8070.76
+sanderling_attn,cell_area_um2,5959.98
 sanderling_attn,core_area_um2,141615
 sanderling_attn,die_area_um2,156079
 sanderling_attn,excepted_endpoints,0
 sanderling_attn,exceptions,2
-sanderling_attn,hold_slack_ns,0.004978
+sanderling_attn,hold_slack_ns,0.007315
 sanderling_attn,period_ns,0.9375
-sanderling_attn,power_mw,211.114
-sanderling_attn,setup_slack_ns,0
+sanderling_attn,power_mw,266.998
+sanderling_attn,setup_slack_ns,0.029898
 sanderling_attn,synth_cells,14390
 sanderling_attn,timed_endpoints,36508
-sanderling_attn,wire_length_um,1.19208e+06
+sanderling_attn,wire_length_um,1.17143e+06

@@ -105,3 +105,30 @@ mid rows beside the centre, so the resistance of the stacks from the M9
 straps down to the M5 straps, not a local crowd of cells, sets it. Closer M7
 straps would take tracks from the broadcast drops and closer M6 straps from
 the broadcast itself, and neither was tried in this pass.
+
+Fourth run
+----------
+
+The top of run record top-cells with the grid of run record top-ir, rebuilt
+on the tile of run record tile-hold (commit 091d4b4, ``make views-top gds-top
+THREADS=4``), after the tile's whole run. The configuration now gives each
+tile the power of the engine bench's workload (14.56 mW, run record
+power-workload) in place of its own run's 10.45 mW, which makes the power and
+drop checks stricter. ``signoff run signoff/sanderling_attn.toml --record
+--out build/signoff/sanderling_attn`` took 20 minutes, most of it in DRC::
+
+   PASS  slack        36 of 36 items passed, 108 s
+   PASS  ir           2 of 2 items passed, 373 s
+   PASS  mutants      2 of 2 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 1198 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_pass_cycles=16449 bench_cycles=49711 synth_cells=14390 die_area_um2=1.5608e+05 core_area_um2=1.4161e+05 cell_area_um2=5960 wire_length_um=1.1714e+06 power_mw=267 period_ns=0.9375 setup_slack_ns=0.029898 hold_slack_ns=0.007315 timed_endpoints=36508 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS sanderling_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static drop is VDD 2.14% (15.0 mV) and VSS 2.08% (14.6 mV) against the top's
+2.6% share, worst at a repair buffer at the north edge (595.7 um, 106.7 um).
+Setup at SS is +29.9 ps (worst path rst_n into the west strip's reset
+stage); the lockup latches no longer borrow on the worst path. Hold is +7.3
+ps. The mutation check caught 29 of 30 and 20 of 20 in control. The figures
+were recorded in runs/signoff.csv.
