@@ -249,7 +249,8 @@ lands.
    :width: 800
 
    Static drop on VSS at the cells of the routed top with the M7 pairs beside
-   the tiles (run record top-ir), drawn by ``make ir-map-top``.
+   the tiles, at the power of top-signoff's fourth run (2.08% worst), drawn
+   by ``make ir-map-top``.
 
 Scan
 ~~~~

@@ -196,9 +196,11 @@ ir-map-top: $(TOP_DIR)/route.def flow/top/ir_map.tcl
 	    || { tail -5 $(TOP_DIR)/ir_map.log; exit 1; }
 	grep -i "drop" $(TOP_DIR)/ir_map.log | tail -4
 
-# the pictures of the documents, scaled from the routed layouts' own
+# the pictures of the documents, scaled from the routed layouts' own; the
+# drop map comes from make ir-map-top
 .PHONY: figures
-figures: $(TILE_DIR)/final.png $(TOP_DIR)/route.png
+figures: $(TILE_DIR)/final.png $(TOP_DIR)/route.png $(TOP_DIR)/ir.png
 	convert $(TILE_DIR)/final.png -resize 480x doc/figures/tile_route.png
 	convert $(TOP_DIR)/route.png -resize 1600x doc/figures/top_route.png
 	convert $(TOP_DIR)/route_west.png -resize 750x doc/figures/top_route_west.png
+	convert $(TOP_DIR)/ir.png -resize 2400x doc/figures/top_ir.png
