@@ -84,12 +84,13 @@ as committed with the benches.
        the Interface chapter. The top's tree clocks its registers that much
        later than the tile's clock pin. Port registers lie within 47 ps of the
        mean arrival, and the `seq_` outputs are registered in the west strip.
-     - Flat timing of the routed levels (``make flat-timing-routed``, run
-       record checks-flat-timing), with both clock trees and both levels'
-       parasitics: at FF, hold from the top into the tiles +34.0 ps and from
-       the tiles into the top +59.9 ps; at SS, setup +53.9 ps and +128.9 ps,
-       with 6,366 hold buffers in the top and 1,340 in each tile. Sign-off's
-       clock checks on `sanderling_attn` pass (run record top-signoff).
+     - Flat timing of the rebuilt levels (``make flat-timing-routed``, run
+       record checks-flat-timing), with both clock trees and every net of
+       both levels annotated: at FF, hold from the top into the tiles
+       +41.6 ps and from the tiles into the top +41.4 ps; at SS, setup
+       +133.8 ps and +197.4 ps, with 2,270 hold buffers in the top and 573 in
+       each tile. Sign-off's clock checks on `sanderling_attn` pass (run
+       record top-signoff).
    * - DR-6
      - minor
      - With one running-maximum register, D had to lie within about one cycle

@@ -9,8 +9,10 @@ far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
 Figures below name the run record that made them. The views are those of the
-routed top that run record top-signoff (third run) checks, with the tile of run
-record tile-signoff.
+routed top of run records top-cells and top-ir (35,841 cells), whose whole
+sign-off is recorded in run record top-signoff (fourth run), with the tile of
+run record tile-hold (26,507 cells), signed off in run record tile-signoff
+(rebuilt tile).
 
 Views
 -----
@@ -235,7 +237,7 @@ Clock
 
 `clk` is on the south edge at x = 714.256 um, beside the `res_` pins. In the
 `func` mode it runs at 937.5 ps with `scan_en` low, and in the `shift` mode at
-10 ns with `scan_en` high. Its pin capacitance is about 12 fF.
+10 ns with `scan_en` high. Its pin capacitance is about 13 fF.
 
 The port budgets below count from the mean clock arrival at the macro's own
 registers, not from the clock pin. The NPU's tree must therefore reach `clk`
@@ -251,18 +253,18 @@ so a timing run of the NPU with the models accounts for it.
      - clock tree path in the Liberty model, least and greatest
      - mean arrival at the top's own registers
    * - SS, 0.63 V, 100 C
-     - 477.1 ps, 567.3 ps
-     - 559.5 ps
+     - 491.9 ps, 604.2 ps
+     - 587.0 ps
    * - TT, 0.70 V, 25 C
-     - 361.4 ps, 429.3 ps
-     - 417.7 ps
+     - 371.3 ps, 455.4 ps
+     - 438.3 ps
    * - FF, 0.77 V, 0 C
-     - 293.8 ps, 350.5 ps
-     - 337.4 ps
+     - 301.3 ps, 370.4 ps
+     - 354.4 ps
 
 The clock tree paths are read from the hand-off Liberty models, and the mean
-arrivals are the sign-off figures of run record top-signoff (third run). The
-paths grow by about 42 ps (rising) at SS when the clock slew at the pin
+arrivals are the sign-off figures of run record top-signoff (fourth run).
+The paths grow by about 41 ps (rising) at SS when the clock slew at the pin
 reaches 300 ps, which is the pin's limit.
 
 Reset
@@ -317,25 +319,25 @@ the Liberty model.
      - 375 ps
      - 2.5 ns
      - 4 fF
-     - 0.9 to 1.5 fF
+     - 0.5 to 1.2 fF
    * - `res_valid`, `res_data`, `res_last`, `res_ready`
      - vector unit, south
      - 420 ps
      - 2.5 ns
      - 4 fF
-     - 10.1 fF (`res_ready`)
+     - 8.4 fF (`res_ready`)
    * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`, `rst_n`
      - NPU sequencer, west
      - 500 ps
      - 2.5 ns
      - 10 fF
-     - 0.7 fF (`seq_enable`), 3.5 fF (`rst_n`)
+     - 0.8 fF (`seq_enable`), 3.6 fF (`rst_n`)
    * - `scan_en`, `scan_in`, `scan_out`
      - test
      - 500 ps
      - 2.5 ns
      - 4 fF
-     - 12.1 fF (`scan_en`), 1.7 fF (`scan_in`)
+     - 11.7 fF (`scan_en`), 1.0 to 5.0 fF (`scan_in`)
 
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
@@ -392,6 +394,14 @@ held at the supply over its whole length.
      - 12.16, 21.6
      - 2.151 to 107.469
 
+Sign-off's power check simulates the engine bench's workload run on the
+routed top's netlist and annotates every pin of the top from it. A tile
+counts as the hard macro that its Liberty model describes, at the power that
+the sign-off configuration gives it (`macro_mw`). That figure is 14.56 mW,
+the mean tile of the workload analysis (run record power-workload), because
+the tile's own sign-off measures its bench's directed run, which draws
+10.45 mW.
+
 .. list-table:: Current and static drop, TT, 0.70 V
    :header-rows: 1
 
@@ -399,45 +409,79 @@ held at the supply over its whole length.
      - value
      - source
    * - power of the macro
-     - 211.1 mW, of which 168.7 mW in the 16 tiles at 10.54 mW each
-     - top-signoff (third run), with the activity of the engine bench's
-       workload run; each tile counts with the power of tile-signoff
+     - 267.0 mW, of which 233.0 mW in the 16 tiles at 14.56 mW each
+     - top-signoff (fourth run)
    * - current per rail
-     - 301.6 mA
+     - 381.4 mA
      - the power over 0.70 V, and the sum over the straps
    * - current per strap
-     - VDD 3.35 to 8.76 mA, VSS 3.51 to 8.83 mA, mean 4.57 mA
-     - vias into each strap in the IR step of top-signoff (third run),
+     - VDD 4.57 to 7.94 mA, VSS 4.90 to 7.94 mA, mean 5.78 mA
+     - vias into each strap in the IR step of top-signoff (fourth run),
        summed by checks/view_pin_table.py --currents
    * - straps that draw the most
-     - over the central region, 8.76 mA at x = 705.96 um (VDD) and 8.83 mA at
+     - over the central region, 7.94 mA at x = 727.56 um (VDD) and 7.94 mA at
        x = 703.36 um (VSS)
      - as above
    * - static drop of the top's grid
-     - VDD 2.72% (19.0 mV), VSS 2.84% (19.9 mV)
-     - top-signoff (third run)
+     - VDD 2.14% (15.0 mV), VSS 2.08% (14.6 mV)
+     - top-signoff (fourth run)
    * - static drop within a tile
-     - VDD 0.22% (1.5 mV), VSS 0.24% (1.7 mV)
-     - tile-signoff
+     - VDD 0.21% (1.5 mV), VSS 0.20% (1.4 mV)
+     - tile-signoff (rebuilt tile), at the tile's own 10.45 mW
    * - drop of both levels
-     - VDD 2.93%, VSS 3.08%
-     - the sum of the two, against the specification's 3% per rail
+     - VDD 2.35%, VSS 2.28%
+     - the sum of the two (``make check-ir-sum``), against the
+       specification's 3% per rail
 
 The specification's 3% per rail counts from the M9 straps and is shared
-between the top (2.6%) and the tile (0.4%), so nothing of it is left for the
-NPU grid. Measured, the macro leaves 0.07% of VDD (0.5 mV) and none of VSS,
-whose drop misses the 3% by 0.08%. Any drop of the NPU grid up to the straps
-adds to these figures and must come from the NPU's own budget.
+between the top (2.6%) and the tile (0.4%), so the shares leave nothing for
+the NPU grid. Measured, the macro leaves 0.65% of VDD (4.5 mV) and 0.72% of
+VSS (5.0 mV). Note that the tile's drop was taken at its directed run's
+10.45 mW. Scaled to the workload's 14.56 mW it would be about 0.30%, which
+takes about 0.1% more from what is left. Any drop of the NPU grid up to the
+straps adds to these figures and must come from the NPU's own budget.
+
+.. list-table:: Power at TT in steady traffic, from the workload analysis (mW)
+   :header-rows: 1
+
+   * - level
+     - internal
+     - switching
+     - leakage
+     - total
+   * - tile, mean of 16
+     - 8.74
+     - 5.78
+     - 0.04
+     - 14.56
+   * - top cells and wires
+     - 16.63
+     - 17.67
+     - 0.04
+     - 34.35
+   * - macro
+     - 156.47
+     - 110.07
+     - 0.71
+     - 267.24
+
+The workload analysis (run record power-workload) annotates every net of
+both routed netlists from one pass period of the workload and was run on the
+layouts before the rebuild (tile of 27,365 cells, top of 36,355). It was not
+repeated on the rebuilt levels. Sign-off's figure for the rebuilt top's own
+cells, from the whole workload run, is 34.0 mW.
 
 Scan
 ----
 
 Every flop of the macro is a scan flop, and there are eight chains, from
-`scan_in[c]` to `scan_out[c]` at the west end. Chain c runs east from its scan
-input through a share of the top's flops and the four chains of tile 2c, in
-place order, and comes back west through more of the top's flops and the four
-chains of tile 2c + 1. It ends on a flop of the west strip. A lockup latch
-follows each tile on the chain and adds no cycle.
+`scan_in[c]` to `scan_out[c]` at the west end. The top's flops are stitched
+by clock gate in blocks of about 50 flops, in place order. Chain c runs east
+from its scan input through its share of these blocks and the four chains of
+tile 2c, and comes back west through more blocks and the four chains of tile
+2c + 1. It ends on a flop of the west strip. A lockup latch follows each tile
+on the chain and adds no cycle. The Floorplan chapter, section "Scan", gives
+the order.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +491,12 @@ follows each tile on the chain and adds no cycle.
    * - chains
      - 8, chain c threading tiles 2c and 2c + 1
    * - flops a chain
-     - 16,743: 875 of the top and 2 x 7,934 of two tiles (tile chains of
-       1,983, 1,984, 1,983 and 1,984 flops)
+     - 15,868 of two tiles (tile chains of 1,983, 1,984, 1,983 and 1,984
+       flops) and the top's share below
+   * - top flops on chains 0 to 7
+     - 964, 869, 859, 859, 859, 871, 859 and 860 (7,000 in all)
+   * - chain lengths
+     - 16,832 (chain 0), 16,727 to 16,739 (chains 1 to 7)
    * - flops in all
      - 133,944
    * - polarity
@@ -464,10 +512,11 @@ so every flop shifts on every clock edge while it is high. The shift does not
 depend on `rst_n` or on any functional input, which the scan flush of run
 record checks-scan leaves unknown. A shift leaves the engine in an arbitrary
 state, so a reset must follow before functional use. In the `func` mode
-`scan_en` must be held low. The chain lengths and order are those of the
-routed netlist that run record checks-scan flushes (SCAN PASS on all eight
-chains). No test patterns have been generated and no fault coverage has been
-measured.
+`scan_en` must be held low. The chain lengths are those that the rebuilt
+top's placement stitched. The scan flush of run record checks-scan (SCAN PASS
+on all eight chains) ran on the netlists before the rebuild, when every chain
+took 875 of the top's flops, and has not been repeated on the rebuilt levels.
+No test patterns have been generated and no fault coverage has been measured.
 
 Status
 ------
@@ -479,26 +528,42 @@ Status
      - state
      - run record
    * - `attn_tile`
-     - signed off, SIGNOFF PASS
-     - tile-signoff
+     - SIGNOFF PASS, 27 checks pass
+     - tile-signoff (rebuilt tile)
    * - `sanderling_attn`
-     - SIGNOFF OPEN: every check passes but static IR drop
-     - top-signoff (third run)
-   * - static IR drop of the top
-     - open, VDD 2.72% and VSS 2.84% against the top's 2.6%
-     - top-signoff (third run)
+     - SIGNOFF PASS, 29 checks pass
+     - top-signoff (fourth run)
    * - static IR drop of both levels
-     - open on VSS, 3.08% against 3%
+     - passes, VDD 2.35% and VSS 2.28% against 3%
      - top-signoff, tile-signoff
-   * - scan flush of both levels
-     - passes on all chains
-     - checks-scan
    * - flat timing across the levels
-     - passes, with 783 drivers of the top counted without parasitics
+     - passes in both modes at SS and FF, every net annotated, least hold
+       +41.4 ps at FF and least setup +133.8 ps at SS across a tile's edge
      - checks-flat-timing
    * - top's views against each other and the frozen die
-     - pass
+     - pass on the rebuilt views (LEF against GDS, ports of the LEF and the
+       Liberty models, and the tables of this chapter)
      - checks-views
+   * - scan flush of both levels
+     - passes on all chains, on the netlists before the rebuild
+     - checks-scan
+   * - cell count
+     - open, 459,953 cells routed against about 430,000
+     - top-cells, tile-hold
+   * - top's Liberty model at SS
+     - open, asks up to 15.9 ps more hold than flat timing, against a
+       tolerance of 10 ps
+     - checks-views-timing
+   * - tile's port budgets
+     - open, the top takes more of the cycle at the tile's pins than the
+       budgets leave it, while every path across the edge meets setup
+     - checks-views-timing
+   * - reset reach and mutant survivors
+     - open, 16 of 32 removed resets show at no port, and mutants survive
+       the benches in four rows of the pending list
+     - checks-reset, bench-mutants
 
-The macro as a whole is not signed off. Every open item stands in
-``signoff/pending`` with its figure, and the README lists them.
+Both levels give SIGNOFF PASS on their own runs. The macro is not signed off
+as a whole until one ``make signoff`` from a clean checkout passes at both
+levels with the project's own checks, and the open items above stand in
+``signoff/pending`` with their figures, as the README lists them.

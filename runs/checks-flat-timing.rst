@@ -364,3 +364,93 @@ list and the case analysis in `shift`). The tile-side wire of the nets out of
 the tiles is joined as well, but no check tells it from a missing one, since
 the top's loads were annotated either way. The runs took 7 to 8 minutes and
 up to about 9 GB each in sta at 4 threads, on a machine shared with other runs.
+
+Rebuilt levels
+--------------
+
+``make flat-timing-routed`` on the rebuilt top (run records top-cells and
+top-ir, 35,841 cells) and the rebuilt tile (run record tile-hold, 26,507
+cells), from build/sanderling_attn/route.v and route.spef and the tile's final
+netlist and SPEF on all 16 instances. Reports and logs are
+flat_MODE_CORNER.rpt and .log in build/checks/routed. All four runs pass.
+Every driver with a load has its parasitics (477 drive nothing), and all
+4,096 loads in the tiles on the top's nets have their wire. Worst slack in ps,
+before (the runs above) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - setup, broadcast into tiles
+     - +149.1, +133.8
+     - not judged
+     - +9,211.6, +9,196.3
+     - not judged
+   * - setup, reset into tiles
+     - +232.0, +210.1
+     - not judged
+     - +9,294.5, +9,272.6
+     - not judged
+   * - setup, scan into tiles
+     - +233.4, +233.0
+     - not judged
+     - +4,677.5, +4,663.3
+     - not judged
+   * - setup, unload out of tiles
+     - +117.7, +197.4
+     - not judged
+     - +9,180.2, +9,259.9
+     - not judged
+   * - setup, scan out of tiles
+     - no path
+     - not judged
+     - +4,539.6, +4,577.7
+     - not judged
+   * - hold, broadcast into tiles
+     - +114.1, +118.9
+     - +39.3, +41.6
+     - +114.1, +118.9
+     - +39.3, +41.6
+   * - hold, reset into tiles
+     - +153.4, +219.0
+     - +74.3, +90.4
+     - +153.4, +219.0
+     - +74.3, +90.4
+   * - hold, scan into tiles
+     - +174.6, +162.1
+     - +77.8, +71.4
+     - +174.6, +162.1
+     - +77.8, +71.4
+   * - hold, unload out of tiles
+     - +109.1, +80.6
+     - +56.3, +41.4
+     - +109.1, +80.6
+     - +56.3, +41.4
+   * - hold, scan out of tiles
+     - no path
+     - no path
+     - +213.7, +182.1
+     - +118.4, +109.4
+   * - setup, all paths
+     - +8.3, +11.1
+     - +166.6, +130.2
+     - +3,285.2, +3,218.7
+     - +4,716.2, +4,716.7
+   * - hold, all paths
+     - +16.3, +22.1
+     - +8.3, +7.7
+     - +16.3, +22.1
+     - +8.3, +7.7
+
+The least hold across a tile's edge is +41.4 ps at FF, on the unload from
+tile 12 into the east stage, and the least setup is +133.8 ps at SS, on the
+key valid into tile 4. The unload lost hold and gained setup, and the
+broadcast the reverse, in line with the rebuilt top's later mean register
+arrival (354.4 ps at FF against 337.4 ps), which was not traced further. The
+levels hold 2,270 hold buffers in the top and 9,168 in the tiles (573 each),
+against 2,516 and 21,440. The check was not made to fail again on these
+layouts.
