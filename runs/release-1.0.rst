@@ -61,6 +61,8 @@ with status 2 because of the last item below.
        475.8 against 550 passes
 
 Not run in the release run: the workload power analysis (run record
-power-workload, on the layouts before the tile's rebuild), the cell account
-and the top's clock report at TT (``make clock-top``, 48.3 ps on the same
-top before the tile's rebuild).
+power-workload, on the layouts before the tile's rebuild) and the cell
+account. The top's clock report at TT, ``make clock-top``, ran afterwards on
+the same layout (rebuilt bit for bit in the working build): worst clock slew
+46.9 ps at a register against 60 ps, port registers within -11.6 to +11.7 ps
+of the mean arrival.
