@@ -18,7 +18,7 @@ set outside [at_mean_arrival clk]
 
 # broadcast and reset from the channel stage
 set broadcast [get_ports {bc_* rst_n}]
-set_input_delay {*}$outside -max 575 $broadcast
+set_input_delay {*}$outside -max 650 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # unload to the return stage
@@ -27,8 +27,9 @@ set_output_delay {*}$outside -max 550 $unload
 set_output_delay {*}$outside -min 0 $unload
 
 # scan ports
-set test_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 500 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 700 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -70,74 +70,60 @@ skew between them is held within the 47 ps that every port register must keep
 from the mean arrival.
 
 A path across the tile's edge has 907.5 ps from the launching clock edge to
-the capture, the period less the setup uncertainty. The delays of each side at
-SS, with the scan flop's overhead of about 100 ps clock to output and about
-40 ps setup, are these.
+the capture, the period less the setup uncertainty. The first budgets split it
+by an estimate of each side at SS (about 362 ps for the top's side of an input
+and 339 ps of an output). Flat timing of the routed top with every tile (run
+record release-1.0) showed the top taking more than that estimate, for three
+reasons.
 
-.. list-table:: Input, from a channel register to the tile's input register
+* The top's tree clocks the channel registers after the tiles' registers, so
+  that paths into the tiles hold at FF. The broadcast register of the west
+  stage launches about 45 ps after the mean arrival in the tiles it serves.
+* The channel's wire is driven by the buffers that timing repair placed, up to
+  six in a row on a broadcast bit, which take about 310 ps where a planned
+  repeated wire would take 200.
+* A chain's `scan_in` comes from the top's `scan_in` port, whose own budget is
+  500 ps, or from the last tile's `scan_out` through a lockup latch.
+
+The tile's side of an input is most of all the hold delay at the register:
+the tile must hold against an input that changes at its mean clock arrival, at
+FF, and the same delay cells take about three times as long at SS. The budgets
+are therefore set from what the routed top takes, with about 40 ps to spare,
+rounded to 25 ps. What the top took at SS in release 1.0 and what each tile
+needs (worst port over the group, run record tile-budgets) are these.
+
+.. list-table::
    :header-rows: 1
 
-   * - part
-     - top
-     - tile
-   * - clock to output
-     - 100 ps
-     -
-   * - one channel stage of repeated wire
-     - 200 ps
-     -
-   * - port buffer and wire to the input register
-     -
-     - 55 ps
-   * - setup
-     -
-     - 40 ps
-   * - late derate, 5%
-     - 15 ps
-     - 5 ps
-   * - skew of the top's register from the mean arrival
-     - 47 ps
-     -
-   * - sum
-     - 362 ps
-     - 100 ps
+   * - ports
+     - top, release 1.0
+     - budget
+     - tile needs
+     - tile's limit
+   * - all `bc_` inputs, `rst_n`
+     - 610.4 ps
+     - 650 ps
+     - 227.1 ps
+     - 257.5 ps
+   * - `scan_in`
+     - 650.3 ps
+     - 700 ps
+     - 164.4 ps
+     - 207.5 ps
+   * - `scan_out`
+     - 562.8 ps
+     - 600 ps
+     - 241.8 ps
+     - 307.5 ps
+   * - `ul_data`
+     - 475.8 ps
+     - 550 ps
+     - 294.0 ps
+     - 357.5 ps
 
-.. list-table:: Output, from the tile's output register to a return register
-   :header-rows: 1
-
-   * - part
-     - tile
-     - top
-   * - clock to output
-     - 100 ps
-     -
-   * - output buffer and wire to the pin
-     - 60 ps
-     -
-   * - OR merge of the side's four tiles
-     -
-     - 40 ps
-   * - one channel stage of repeated wire
-     -
-     - 200 ps
-   * - setup
-     -
-     - 40 ps
-   * - late derate, 5%
-     - 8 ps
-     - 12 ps
-   * - skew of the top's register from the mean arrival
-     -
-     - 47 ps
-   * - sum
-     - 168 ps
-     - 339 ps
-
-An input needs 462 ps of the 907.5 ps and an output 507 ps. The budget gives
-each side about half of what is left, rounded to 25 ps. The tile's input delay
-is therefore 575 ps, which leaves the top 213 ps and the tile 232 ps in hand,
-and its output delay is 550 ps, which leaves the top 211 ps and the tile
-190 ps.
+The tile's limit is 907.5 ps less the budget. `scan_en` keeps 500 ps, since
+it reaches every scan flop and clock gate of the tile and is constant in
+`func`.
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +132,18 @@ and its output delay is 550 ps, which leaves the top 211 ps and the tile
      - `func` delay
      - `shift` delay
    * - all `bc_` inputs, `rst_n`
-     - 575 ps
+     - 650 ps
      - 2.5 ns
    * - `ul_data`
      - 550 ps
      - 2.5 ns
-   * - `scan_en`, `scan_in`, `scan_out`
+   * - `scan_in`
+     - 700 ps
+     - 2.5 ns
+   * - `scan_out`
+     - 600 ps
+     - 2.5 ns
+   * - `scan_en`
      - 500 ps
      - 2.5 ns
 

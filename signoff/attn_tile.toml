@@ -19,7 +19,17 @@ sdc = ["constraints/attn_tile.shift.sdc"]
 [[timing.port]]
 name = ["bc_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["ul_*"]

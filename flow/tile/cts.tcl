@@ -34,6 +34,12 @@ foreach gate [get_cells u_accumulator.g_gate*.u_gate.u_icg] {
     insert_buffer -buffer_cell BUFx3_ASAP7_75t_[lindex $env(VT_TAGS) 0] \
         -load_pins [get_pins [get_full_name $gate]/CLK] -buffer_name accumulator_clock -net_name accumulator_clock
 }
+
+# The pending set of value scales is clocked one small buffer late as well, so
+# that the active set, which copies it through no logic, holds without a
+# buffer on each of its 320 bits.
+insert_buffer -buffer_cell BUFx3_ASAP7_75t_[lindex $env(VT_TAGS) 0] \
+    -load_pins [get_pins u_value_scales.u_pending_gate.u_icg/CLK] -buffer_name pending_clock -net_name pending_clock
 estimate_parasitics -placement
 report_cts -out_file $results/cts.rpt
 
