@@ -165,7 +165,7 @@ $(TOP_DIR)/final.summary: $(TOP_DIR)/final.key
 # views of the routed top, one corner a session
 views-top: $(TOP_DIR)/views/sanderling_attn.lef $(foreach corner,ss tt ff,$(TOP_DIR)/views/sanderling_attn_$(corner).lib)
 
-$(TOP_DIR)/views/sanderling_attn_%.lib: $(TOP_DIR)/final.summary constraints/sanderling_attn.func.sdc flow/top/views.tcl
+$(TOP_DIR)/views/sanderling_attn_%.lib: $(TOP_DIR)/final.summary constraints/sanderling_attn.func.sdc flow/top/views.tcl $(PNR_VIEWS_HOOK)
 	@mkdir -p $(TOP_DIR)/views
 	RESULTS=$(TOP_DIR) SDC=constraints/sanderling_attn.func.sdc CORNER=$* TILE_LEF=$(TILE_LEF) \
 	    TILE_LIB=$(TILE_VIEWS)/attn_tile_$*.lib $(call pnr_run,flow/top/views.tcl,$(TOP_DIR)/views/sanderling_attn_$*.log)

@@ -31,6 +31,13 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $results/route.spef
 
+# The layout tool's own timer settings for the model come from the tools'
+# hook. The model must time each input of a gate alone, as sign-off's timer
+# does. Timed as one edge, an AO32 whose A2 and A3 share a net falls 16 ps
+# sooner at SS, and the model then asks that much more hold at the ports
+# behind it.
+source $env(PNR_VIEWS_HOOK)
+
 write_timing_model -scene $corner -library_name sanderling_attn_$corner $views/sanderling_attn_$corner.lib
 if {$corner eq "tt"} {
     write_abstract_lef -bloat_occupied_layers $views/sanderling_attn.lef
