@@ -128,3 +128,119 @@ leaving it free. The engine bench run ``+test=enable`` requires `seq_busy` high
 once the first beats of a held series are accepted and low while `seq_enable`
 is low and no beat has been offered. The exemption that skipped the low check
 for 12 cycles after `seq_enable` was low is gone. The run passes.
+
+Query scale held from quarter 0
+-------------------------------
+
+`tile_dot` registers the query and key scales with each product beat and
+holds them from a key's quarter 0 until its dot product is complete. The
+survivor of the tile's control draw (mutant 95) inverts the load condition of
+the query mantissa alone. That register then loads in every cycle but a
+quarter 0, so a score takes the mantissa that the query register held when
+quarter 3 was read. The two differ only when a QLOAD for the tile writes a new
+query scale between a key's quarter 0 and its quarter 3. The top never
+presents that. Decode discards a QLOAD among keys, and the next pass's QLOAD
+for tile 0 follows the last key beat by two cycles or more, behind its CONFIG
+beat, so the register changes after that key's quarter 3 has been read. A copy of the RTL with the
+mutation passed all 12 engine runs and four random-start reset runs, and no
+stream at the top can show it.
+
+At the tile's ports the outcome is specified. The Interface chapter has the
+query register read in the cycle after a KEY beat enters the tile and never
+later, and the scale product formed on quarter 0. The tile bench run
+``+test=query_scale`` now ends with three passes (16, 32 and 48 tokens) in
+which a QLOAD for the tile writes another query scale after quarter 0, 1 or 2
+of every key, and the pass's own scale after quarter 3. The other scale has the
+sign inverted, the exponent 8 higher and mantissa bit 6 flipped, and the
+QLOAD carries the pass's own query lanes. Gaps of 1 to 3 cycles come before
+20% of the beats. Every score must still take the pass's scale, so the
+reference model is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - tile bench, all 12 runs (``make tile-bench``), and the same in four
+       states
+     - pass
+   * - tile bench on the copy with the mutation (build/mutants/copy-scale)
+     - ``+test=query_scale`` fails with 195 misses, the first at pass 14, the
+       first pass of the new series; the other 11 runs pass
+   * - ``signoff run signoff/attn_tile.toml --only bench``
+     - 15 of 15 items, 22.6 s (23.0 s before)
+   * - ``signoff run signoff/sanderling_attn.toml --only bench``
+     - 15 of 15 items, `pass_cycles` 16,449
+
+.. list-table:: Sign-off's mutant check, `attn_tile`, default draw
+   :header-rows: 1
+
+   * - bench
+     - caught, all
+     - caught, control
+     - survivors
+   * - before
+     - 28 of 30
+     - 18 of 20
+     - 2, 15, 93, 95
+   * - with the new series
+     - 28 of 30
+     - 19 of 20
+     - 2, 15, 93; 95 caught by ``test=query_scale``
+
+Pipeline valid flags after a reset
+----------------------------------
+
+Two survivors change a tile pipeline valid flag at reset: mutant 93 leaves
+``sum_valid`` of `tile_dot` without its reset, and mutant 2 sets
+``code_valid`` of `tile_probability` to 1 in reset. Each lets one stray event
+happen just after a reset, and every pass overwrites what it touches before
+anything reads it.
+
+Without the reset of ``sum_valid``, a beat at the product stage at the reset
+edge goes on into the quarter accumulation. If it was a quarter 3, one score
+is written 5 cycles after the reset into the score buffer entry of its stale
+token and half, it can raise the block maximum, and with token 15 it updates
+the key-side maximum and shift 7 cycles after the reset. Every key block
+writes all 16 entries of its half before a tap reads any of them, token 0 of
+each block reloads the block maximum, and the end of a pass's first block
+loads the key-side maximum and shift without reading the old ones.
+
+With ``code_valid`` set to 1 in reset, the probability register loads once
+more in the cycle after the reset. Only value beats read it. The same reset
+empties the value delay and the broadcast stages, so the first value beat after
+it is token 0, quarter 0 of a pass's first value block, and that beat's own
+tap reloads the register before the value arrives.
+
+Copies of the RTL with each mutation (build/mutants/copy-sum-valid and
+copy-code-valid) passed every run below. A variant of the tile's reset run,
+kept out of the bench, placed 48 resets one beat apart through key block 0. A
+print added to the copies showed the stray events: scores with tokens 2, 5, 12
+and 15, a key-side maximum update 7 cycles after the reset, and 56 extra
+probability loads. The run still passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``sum_valid`` without reset
+     - ``code_valid`` set in reset
+   * - tile bench, 12 runs, and 8 random-start reset runs
+     - pass
+     - pass
+   * - tile bench in four states, 12 runs
+     - pass
+     - pass
+   * - four-state tile reset check
+     - pass
+     - pass
+   * - engine bench, 12 runs, and 4 random-start reset runs
+     - pass
+     - pass
+   * - reset run with 48 reset positions, four states
+     - pass, 4 stray scores
+     - pass, 56 stray loads
+
+No stimulus at the ports can show these two mutants. The flags stay reset in
+the design, because the Interface chapter loses everything in flight at a
+reset.

@@ -150,6 +150,7 @@ module tile_tb;
         int vscale_high = 3;
         bit skip_config = 0;
         bit config_beats = 1;
+        bit qload_among_quarters = 0;
 
         // state
         string test_name = "directed";
@@ -289,9 +290,28 @@ module tile_tb;
             end
         endfunction
 
+        // a QLOAD of quarter 0 for this tile, with the pass's own query lanes
+        function void push_query_rewrite(int id, bit [15:0] scale);
+            stream_beat_t beat = blank_beat();
+            beat.valid = 1;
+            beat.kind = KIND_QLOAD;
+            beat.ktok = 4'(passes[id].slot);
+            beat.kq = 2'd0;
+            beat.qsel = 1;
+            beat.key = passes[id].query[63:0];
+            beat.scale = scale;
+            beat.vvalid = 0;
+            push_beat(beat);
+        endfunction
+
+        // With qload_among_quarters, a QLOAD for this tile writes another query scale
+        // after quarter 0, 1 or 2 of every key and the pass's own scale after quarter 3.
+        // A key takes its query scale on quarter 0, so every score stays the pass's.
         function void push_key_blocks(int id);
             pass_record record = passes[id];
             int blocks = record.pass.blocks();
+            bit [15:0] other_scale = {~record.query_scale[15], record.query_scale[14:7] + 8'd8,
+                                      record.query_scale[6:0] ^ 7'h40};
             for (int block = 0; block < blocks; block++)
                 for (int n = 0; n < 64; n++) begin
                     stream_beat_t beat = blank_beat();
@@ -314,6 +334,10 @@ module tile_tb;
                     if (block > 0)
                         carry_value(beat, id, block - 1, n);
                     push_beat(beat);
+                    if (qload_among_quarters && quarter == (n / 4) % 3)
+                        push_query_rewrite(id, other_scale);
+                    if (qload_among_quarters && quarter == 3)
+                        push_query_rewrite(id, record.query_scale);
                 end
         endfunction
 
@@ -1212,6 +1236,18 @@ module tile_tb;
             ids.push_back(bench.query_scale_pass(lengths[i], exponents[(i + 1) % 7], mantissa));
         bench.push_series(ids);
         wait_idle();
+
+        // query scale rewritten among the quarters of every key, with gaps
+        ids.delete();
+        bench.config_beats = 1;
+        bench.qload_among_quarters = 1;
+        bench.gap_percent = 20;
+        bench.gap_max = 3;
+        for (int i = 0; i < 3; i++)
+            ids.push_back(bench.query_scale_pass(lengths[i], exponents[i + 2], mantissa));
+        bench.push_series(ids);
+        wait_idle();
+        bench.qload_among_quarters = 0;
     endtask
 
     task automatic test_maximum();
