@@ -42,11 +42,16 @@ set source [open $env(PORTS)]
 set measured [split [string trim [read $source]] \n]
 close $source
 set results {}
+set constants {}
 foreach line $measured {
     if {[llength $line] != 5} {
         error "$env(PORTS): line not understood: $line"
     }
     lassign $line port side late early pin
+    if {($late eq "constant") != ($early eq "constant")
+        || ($late ne "constant" && (![string is double -strict $late] || ![string is double -strict $early]))} {
+        error "$env(PORTS): line not understood: $line"
+    }
     set key ""
     dict for {name budget} $budgets {
         if {[dict get $budget side] ne $side} {
@@ -61,7 +66,11 @@ foreach line $measured {
     if {$key eq ""} {
         error "no $side delay in $env(TILE_SDC) for $port"
     }
-    dict lappend results $key [list $port $late $early $pin]
+    if {$late eq "constant"} {
+        dict lappend constants $key $port
+    } else {
+        dict lappend results $key [list $port $late $early $pin]
+    }
 }
 
 set misses 0
@@ -70,6 +79,12 @@ dict for {name budget} $budgets {
     dict with budget {}
     if {![info exists max] || ![info exists min]} {
         error "$env(TILE_SDC): $name lacks a -max or a -min delay"
+    }
+    if {![dict exists $results $name] && [dict exists $constants $name]} {
+        note [format "%-17s %-6s %7.1f %7.1f  on a constant net at every tile, not timed (%d ports)" \
+            [join $patterns] $side $max $min [llength [dict get $constants $name]]]
+        unset max min
+        continue
     }
     if {![dict exists $results $name]} {
         note "MISS [join $patterns] $side: no port timed"
@@ -89,9 +104,9 @@ dict for {name budget} $budgets {
             set worst_early $early
         }
     }
-    # an input may change no sooner than its least delay, and an output must
-    # not be needed longer than its least delay allows
-    set floor [expr {$side eq "input" ? $min : -$min}]
+    # The top's earliest arrival at an input, and the least output delay that
+    # its hold needs after an output, lie at or above the budget's -min.
+    set floor $min
     set line [format "%-17s %-6s %7.1f %7.1f %8.1f %8.1f  %s (%d ports)" [join $patterns] $side $max $min \
         $worst_late $worst_early $worst_pin [llength [dict get $results $name]]]
     if {$worst_late > $max || $worst_early < $floor} {

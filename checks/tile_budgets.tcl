@@ -87,6 +87,7 @@ set uncertainty_hold 8.0
 # output, late for setup and early for hold
 set worst {}
 set constant 0
+set constant_ports {}
 foreach tile $tiles {
     set prefix $tile/
     set base [dict get $mean $tile]
@@ -109,6 +110,7 @@ foreach tile $tiles {
             }
             if {"" in $maxima || "" in $minima} {
                 incr constant
+                dict set constant_ports $port [list input [get_full_name $tile_pin]]
                 continue
             }
             set late [expr {[tcl::mathfunc::max {*}$maxima] - $base}]
@@ -133,6 +135,7 @@ foreach tile $tiles {
             }
             if {![llength $required] || ![llength $hold]} {
                 incr constant
+                dict set constant_ports $port [list output [get_full_name $tile_pin]]
                 continue
             }
             set late [expr {$period - $uncertainty_setup + $base - [tcl::mathfunc::min {*}$required]}]
@@ -158,6 +161,13 @@ set out [open $env(PORTS) w]
 dict for {port values} $worst {
     lassign $values side late early pin
     puts $out [format "%s %s %.1f %.1f %s" $port $side $late $early $pin]
+}
+# ports on a constant net at every tile carry no timing and are listed as such
+dict for {port values} $constant_ports {
+    if {![dict exists $worst $port]} {
+        lassign $values side pin
+        puts $out [format "%s %s constant constant %s" $port $side $pin]
+    }
 }
 close $out
 puts "[dict size $worst] tile ports in $env(PORTS), $constant tile pins on constant nets left out"

@@ -32,4 +32,6 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 700 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The top's lockup latches and next tiles take scan_out up to a few ps after
+# the mean arrival, so the tile holds it 25 ps longer.
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

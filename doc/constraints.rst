@@ -147,8 +147,11 @@ it reaches every scan flop and clock gate of the tile and is constant in
      - 500 ps
      - 2.5 ns
 
-The least delay is 0 on every port. The tile must then meet hold against an
-input that changes at the mean clock arrival, which is the safe side, and the
-top's own hold across the edge is checked in flat timing. The budgets stand in
+The least delay is 0 on every port but `scan_out`, whose least delay is
+-25 ps. The tile must then meet hold against an input that changes at the mean
+clock arrival, which is the safe side. The top's lockup latches and the next
+tiles of a chain need `scan_out` held a few ps past the mean arrival (3.5 ps
+in the layout of run record tile-budgets), so the tile holds it 25 ps longer.
+The top's own hold across the edge is checked in flat timing. The budgets stand in
 signoff/attn_tile.toml as the tile's port limits, since no locked file holds
 them.
