@@ -134,12 +134,20 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.key
 
 route-top: $(TOP_DIR)/route.odb
 
-$(TOP_DIR)/route.key: $(TOP_DIR)/grt.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
-                      flow/top/route.tcl FORCE
+$(TOP_DIR)/detail_route.key: $(TOP_DIR)/grt.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
+                             flow/top/route.tcl FORCE
 	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ROUTE_TIME_LIMIT))
 
-$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.key
+$(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.key
 	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(call top_stage,route)
+
+# the routed top after its ECO, the database that later steps read
+$(TOP_DIR)/route.key: $(TOP_DIR)/detail_route.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
+                      flow/top/eco.tcl FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings))
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.key
+	$(call top_stage,eco)
 
 # the top's GDS with the tiles' own layout merged in
 gds-top: $(TOP_DIR)/final.gds

@@ -33,4 +33,4 @@ set report [open $results/route.summary w]
 puts $report "router violations after fill: $violations"
 close $report
 
-save_stage route 1
+save_stage detail_route

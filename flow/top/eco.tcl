@@ -1,0 +1,124 @@
+source [file dirname [info script]]/kit.tcl
+read_db $results/detail_route.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $env(KIT)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set fillers {}
+foreach tag $env(VT_TAGS) {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set rules $env(KIT)/rcx_patterns.rules
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::results/eco.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::results/eco.spef
+    }
+}
+
+proc misses {file} {
+    set setup [worst_slack -max -scene ss]
+    set hold [expr {min([worst_slack -min -scene ss], [worst_slack -min -scene ff])}]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set violators [open $file]
+    set electrical [regexp -all {VIOLATED} [read $violators]]
+    close $violators
+    list $setup $hold $electrical
+}
+
+# timing on the extracted routes
+extract
+lassign [misses $results/eco.before.electrical.rpt] setup hold electrical
+set report [open $results/eco.summary w]
+puts $report [format "routed: setup worst slack %.1f ps at ss, hold %.1f ps, %d electrical violations" \
+    $setup $hold $electrical]
+flush $report
+
+# The last repair saw global routes, and a detailed route can be longer: a
+# hold buffer on a long scan net ended over the slew limit, which sign-off's
+# extraction puts about 5% higher still. The ECO repairs slew and load with a
+# margin of 10%, and setup and hold only where they miss, so that it changes
+# few cells.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+# the kit's hold buffers serve hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, and only the nets on changed cells lose their
+# wires.
+set changed {}
+set unlocked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+join_regions
+detailed_placement
+foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+}
+
+if {![llength $changed]} {
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    puts $report "nothing to repair"
+    close $report
+} else {
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $results/eco.drc.rpt -verbose 1
+
+    filler_placement $fillers
+    global_connect
+    check_placement
+
+    detailed_route -check_only -output_drc $results/eco.drc.rpt
+    set markers [open $results/eco.drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $markers]]
+    close $markers
+
+    extract
+    lassign [misses $results/eco.electrical.rpt] setup hold electrical
+    puts $report [format "after the ECO: %d cells changed on %d nets, setup worst slack %.1f ps at ss, hold %.1f ps, %d electrical violations, %d router violations" \
+        [llength $changed] [dict size $nets] $setup $hold $electrical $violations]
+    close $report
+}
+
+save_stage route 1
