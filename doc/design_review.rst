@@ -48,7 +48,9 @@ as committed with the benches.
      - Tile bench run `+test=query_scale` and engine bench run
        `+test=query_scale`: back-to-back passes in which tile 0's query scale
        changes by 2^8, the last key holds the block maximum, and adjacent keys
-       have different scales. Both pass.
+       have different scales. The tile run also rewrites the query scale
+       between the quarters of every key, which must leave each score on the
+       scale of its quarter 0. Both pass.
    * - DR-3
      - serious
      - With a return stage halfway along each side only, a far tile's round

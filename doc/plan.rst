@@ -466,27 +466,29 @@ The top's estimate counts about 4,000 repeaters on the buses and 2,000 OR gates
 of the unload merge.
 
 The routed design is larger than planned, and the planned size is corrected to
-the measured one, 459,953 cells at `TILES` = 16 (run records tile-hold and
-top-cells). Each routed tile holds 26,507 cells: 23,974 from synthesis, 1,692
-taps, repair buffers and ties added at placement, the clock tree and 573 hold
-cells. The routed top holds 35,841 cells: 14,390 from synthesis, about 18,600
-repair buffers on the buses into, over and out of the tiles, 2,270 hold cells,
-592 clock buffers and the rest from resizing and remapping. The bus buffers
-stand in for the planned repeaters, which were built and then dropped (run
-record top-cells). The tile stays at its planned size, and the top is about
-twice its estimate.
+the measured one, 464,736 cells at `TILES` = 16 (run records tile-hold,
+tile-budgets and top-cells). Each routed tile holds 26,769 cells: 23,974 from
+synthesis, taps, repair buffers and ties added at placement, the clock tree
+and 683 hold cells. The routed top holds 36,432 cells: 14,390 from
+synthesis, about 18,600 repair buffers on the buses into, over and out of the
+tiles (counted on the layout of run record top-cells), 2,675 hold cells, the clock tree and the rest from resizing and
+remapping. The bus buffers stand in for the planned repeaters, which were
+built and then dropped (run record top-cells). The tile stays near its
+planned size, and the top is about two and a half times its estimate.
 
 .. list-table:: Routed cells at `TILES` = 16
    :header-rows: 1
 
    * - part
      - cells
-   * - 16 tiles of 26,507
-     - 424,112
+   * - 16 tiles of 26,769
+     - 428,304
    * - top
-     - 35,841
+     - 36,432
    * - all
-     - 459,953 Scan flops take most of the tile's area, so its area is
+     - 464,736
+
+Scan flops take most of the tile's area, so its area is
 estimated from its flops and cells as follows.
 
 .. list-table:: Outline at `TILES` = 16 (estimate)

@@ -217,3 +217,28 @@ the result bank), on a window past the end of the run (the run did not reach
 the window's end), on a pass length other than 16,449 cycles, on the top's
 netlist given as the tile's (no module attn_tile), and on the netlist matched
 net by net against the RTL's dump (38,326 nets of the top missing).
+
+Rerun on the layouts of release 1.1
+-----------------------------------
+
+``make power-workload`` ran again at commit a94a38a on the tile of run record
+tile-budgets and the top after its ECO (run record top-eco), the layouts that
+the release 1.1 run rebuilt, in 10 minutes 24 seconds.
+
+::
+
+   mW                       dynamic  internal switching   leakage     total
+   tile mean                 14.483     8.624     5.859    0.0414    14.524
+   16 tiles                 231.724   137.987    93.737    0.6622   232.386
+   top cells and wires       34.356    16.702    17.653    0.0632    34.419
+   macro                    266.080   154.689   111.391    0.7254   266.805
+
+   SLVT                       cells      SLVT     share   of leakage   of dynamic
+   tile                       26769      1070      4.0%        35.4%         4.0%
+   top                        36432      1408      3.9%        45.4%         7.6%
+   macro                     464736     18528      4.0%        36.2%         4.4%
+
+The macro draws 266.8 mW, 0.2% less than before, and the tiles range from
+14.20 to 14.72 mW. The top's sign-off configuration gives each tile 14.56 mW
+for its IR drop, 0.2% above the new mean, which is kept as the safe side.
+The top's SLVT share rose from 1.8% to 3.9%, from repair on the rebuilt top.
