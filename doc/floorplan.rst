@@ -139,8 +139,8 @@ every 25 um in alternate rows, with end caps at both ends of every row.
 .. figure:: figures/tile_route.png
    :width: 240
 
-   The routed tile (run record tile-hold), 73.6 x 105.3 um, with its 16 lane
-   columns lit.
+   The routed tile (release run of commit a94a38a (run record release-1.1)),
+   73.6 x 105.3 um, with its 16 lane columns lit.
 
 Scan
 ~~~~
@@ -220,8 +220,8 @@ top-floorplan.
 .. figure:: figures/top_route_west.png
    :width: 480
 
-   The west end of the routed top (run record top-cells, rebuilt on the tile
-   of run record tile-hold): the west strip, tiles 0 to 3 and their channels,
+   The west end of the routed top (release run of commit a94a38a (run record
+   release-1.1)): the west strip, tiles 0 to 3 and their channels,
    with the M5 to M7 signal wires.
 
 The regions are inclusive. The west stage stands in tile 3's channel and the
@@ -249,8 +249,8 @@ lands.
    :width: 800
 
    Static drop on VSS at the cells of the routed top with the M7 pairs beside
-   the tiles, at the power of top-signoff's fourth run (2.08% worst), drawn
-   by ``make ir-map-top``.
+   the tiles, at the power of the release run of commit a94a38a (run record
+   release-1.1), 2.47% worst, drawn by ``make ir-map-top``.
 
 Scan
 ~~~~

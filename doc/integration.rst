@@ -8,11 +8,10 @@ south edge, receives the results and does the divide. The NPU sequencer, at the
 far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
-Figures below name the run record that made them. The views are those of the
-routed top of run records top-cells and top-ir (35,841 cells), whose whole
-sign-off is recorded in run record top-signoff (fourth run), with the tile of
-run record tile-hold (26,507 cells), signed off in run record tile-signoff
-(rebuilt tile).
+Figures below name the run that made them. The views are those of release
+1.1, written by the release run of commit a94a38a (run record release-1.1),
+which also signed off both levels. They hold the top of run record top-eco
+(36,432 cells), built on the tile of run record tile-budgets (26,769 cells).
 
 Views
 -----
@@ -52,13 +51,14 @@ delivered for its own timing and layout checks.
      - the tile's lane-column placement, copied from flow/tile/
 
 The Liberty models hold the `func` mode with `scan_en` free, so the scan paths
-are timed in them too. ``make check-views`` holds the top's views to each
-other (run record checks-views). The LEF pins and outline must match the GDS
-pin shapes, labels and die, the LEF and the Liberty models at all three
-corners must have exactly the netlist's ports and directions, and the outline
-must be the frozen die. The tables of this chapter that are marked as written
-from the LEF must match it. The tile's LEF, Liberty and model pins are checked
-at the top by the sign-off command.
+are timed in them too. The top's models time each input of a gate alone, as
+sign-off and flat timing do (run record model-hold). ``make check-views``
+holds the top's views to each other (run record checks-views). The LEF pins
+and outline must match the GDS pin shapes, labels and die, the LEF and the
+Liberty models at all three corners must have exactly the netlist's ports and
+directions, and the outline must be the frozen die. The tables of this
+chapter that are marked as written from the LEF must match it. The tile's LEF,
+Liberty and model pins are checked at the top by the sign-off command.
 
 Pins
 ----
@@ -253,17 +253,18 @@ so a timing run of the NPU with the models accounts for it.
      - clock tree path in the Liberty model, least and greatest
      - mean arrival at the top's own registers
    * - SS, 0.63 V, 100 C
-     - 491.9 ps, 604.2 ps
-     - 587.0 ps
+     - 497.7 ps, 601.9 ps
+     - 582.9 ps
    * - TT, 0.70 V, 25 C
-     - 371.3 ps, 455.4 ps
-     - 438.3 ps
+     - 375.6 ps, 449.9 ps
+     - 436.3 ps
    * - FF, 0.77 V, 0 C
-     - 301.3 ps, 370.4 ps
-     - 354.4 ps
+     - 305.3 ps, 365.6 ps
+     - 353.3 ps
 
 The clock tree paths are read from the hand-off Liberty models, and the mean
-arrivals are the sign-off figures of run record top-signoff (fourth run).
+arrivals are the top's sign-off figures, both from the release run (run
+record release-1.1).
 The paths grow by about 41 ps (rising) at SS when the clock slew at the pin
 reaches 300 ps, which is the pin's limit.
 
@@ -319,25 +320,25 @@ the Liberty model.
      - 375 ps
      - 2.5 ns
      - 4 fF
-     - 0.5 to 1.2 fF
+     - 0.6 to 1.8 fF
    * - `res_valid`, `res_data`, `res_last`, `res_ready`
      - vector unit, south
      - 420 ps
      - 2.5 ns
      - 4 fF
-     - 8.4 fF (`res_ready`)
+     - 9.2 fF (`res_ready`)
    * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`, `rst_n`
      - NPU sequencer, west
      - 500 ps
      - 2.5 ns
      - 10 fF
-     - 0.8 fF (`seq_enable`), 3.6 fF (`rst_n`)
+     - 0.8 fF (`seq_enable`), 3.7 fF (`rst_n`)
    * - `scan_en`, `scan_in`, `scan_out`
      - test
      - 500 ps
      - 2.5 ns
      - 4 fF
-     - 11.7 fF (`scan_en`), 1.0 to 5.0 fF (`scan_in`)
+     - 11.5 fF (`scan_en`), 0.7 to 2.8 fF (`scan_in`)
 
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
@@ -400,7 +401,7 @@ counts as the hard macro that its Liberty model describes, at the power that
 the sign-off configuration gives it (`macro_mw`). That figure is 14.56 mW,
 the mean tile of the workload analysis (run record power-workload), because
 the tile's own sign-off measures its bench's directed run, which draws
-10.45 mW.
+10.53 mW.
 
 .. list-table:: Current and static drop, TT, 0.70 V
    :header-rows: 1
@@ -410,35 +411,36 @@ the tile's own sign-off measures its bench's directed run, which draws
      - source
    * - power of the macro
      - 267.0 mW, of which 233.0 mW in the 16 tiles at 14.56 mW each
-     - top-signoff (fourth run)
+     - the top's sign-off in release-1.1
    * - current per rail
      - 381.4 mA
      - the power over 0.70 V, and the sum over the straps
    * - current per strap
-     - VDD 4.57 to 7.94 mA, VSS 4.90 to 7.94 mA, mean 5.78 mA
-     - vias into each strap in the IR step of top-signoff (fourth run),
-       summed by checks/view_pin_table.py --currents
+     - VDD 4.57 to 7.89 mA, VSS 4.90 to 7.94 mA, mean 5.78 mA
+     - vias into each strap in the IR step of the top's sign-off in
+       release-1.1, summed by checks/view_pin_table.py --currents
    * - straps that draw the most
-     - over the central region, 7.94 mA at x = 727.56 um (VDD) and 7.94 mA at
+     - over the central region, 7.89 mA at x = 705.96 um (VDD) and 7.94 mA at
        x = 703.36 um (VSS)
      - as above
    * - static drop of the top's grid
-     - VDD 2.14% (15.0 mV), VSS 2.08% (14.6 mV)
-     - top-signoff (fourth run)
+     - VDD 2.49% (17.4 mV), VSS 2.47% (17.3 mV)
+     - the top's sign-off in release-1.1
    * - static drop within a tile
-     - VDD 0.21% (1.5 mV), VSS 0.20% (1.4 mV)
-     - tile-signoff (rebuilt tile), at the tile's own 10.45 mW
+     - VDD 0.28% (1.9 mV), VSS 0.23% (1.6 mV)
+     - the tile's sign-off in release-1.1, at the tile's own 10.53 mW
    * - drop of both levels
-     - VDD 2.35%, VSS 2.28%
+     - VDD 2.77%, VSS 2.71%
      - the sum of the two (``make check-ir-sum``), against the
        specification's 3% per rail
 
 The specification's 3% per rail counts from the M9 straps and is shared
 between the top (2.6%) and the tile (0.4%), so the shares leave nothing for
-the NPU grid. Measured, the macro leaves 0.65% of VDD (4.5 mV) and 0.72% of
-VSS (5.0 mV). Note that the tile's drop was taken at its directed run's
-10.45 mW. Scaled to the workload's 14.56 mW it would be about 0.30%, which
-takes about 0.1% more from what is left. Any drop of the NPU grid up to the
+the NPU grid. Measured, the macro leaves 0.23% of VDD (1.6 mV) and 0.29% of
+VSS (2.1 mV). Note that the tile's drop was taken at its directed run's
+10.53 mW. Scaled to the workload's 14.56 mW it would be about 0.38% on VDD
+and 0.32% on VSS, still within the tile's share, and would leave about 0.13%
+of VDD (0.9 mV) and 0.20% of VSS (1.4 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
 .. list-table:: Power at TT in steady traffic, from the workload analysis (mW)
@@ -450,26 +452,28 @@ straps adds to these figures and must come from the NPU's own budget.
      - leakage
      - total
    * - tile, mean of 16
-     - 8.74
-     - 5.78
+     - 8.62
+     - 5.86
      - 0.04
-     - 14.56
+     - 14.52
    * - top cells and wires
-     - 16.63
-     - 17.67
-     - 0.04
-     - 34.35
+     - 16.70
+     - 17.65
+     - 0.06
+     - 34.42
    * - macro
-     - 156.47
-     - 110.07
-     - 0.71
-     - 267.24
+     - 154.69
+     - 111.39
+     - 0.73
+     - 266.81
 
-The workload analysis (run record power-workload) annotates every net of
-both routed netlists from one pass period of the workload and was run on the
-layouts before the rebuild (tile of 27,365 cells, top of 36,355). It was not
-repeated on the rebuilt levels. Sign-off's figure for the rebuilt top's own
-cells, from the whole workload run, is 34.0 mW.
+The workload analysis (run record power-workload, section "Rerun on the
+layouts of release 1.1") annotates every net of both routed netlists from one
+pass period of the workload. It ran at commit a94a38a on the layouts of
+release 1.1, and the tiles range from 14.20 to 14.72 mW. The 14.56 mW that
+the top's sign-off gives each tile lies 0.2% above the new mean, on the safe
+side. Sign-off's figure for the top's own cells, from the whole workload run,
+is 34.0 mW.
 
 Scan
 ----
@@ -494,14 +498,14 @@ the order.
      - 15,868 of two tiles (tile chains of 1,983, 1,984, 1,983 and 1,984
        flops) and the top's share below
    * - top flops on chains 0 to 7
-     - 964, 869, 859, 859, 859, 871, 859 and 860 (7,000 in all)
+     - 964, 873, 859, 859, 859, 867, 859 and 860 (7,000 in all)
    * - chain lengths
-     - 16,832 (chain 0), 16,727 to 16,739 (chains 1 to 7)
+     - 16,832 (chain 0), 16,727 to 16,741 (chains 1 to 7)
    * - flops in all
      - 133,944
    * - polarity
-     - each chain inverts, because its scan flops drive only QN and its
-       length is odd
+     - chains 1 to 6 invert and chains 0 and 7 do not, because the scan
+       flops drive only QN and only chains 1 to 6 have an odd length
    * - shift
      - `scan_en` high, `clk` at 10 ns, timed at SS and FF
    * - capture
@@ -509,14 +513,14 @@ the order.
 
 `scan_en` selects the scan input of every flop and enables every clock gate,
 so every flop shifts on every clock edge while it is high. The shift does not
-depend on `rst_n` or on any functional input, which the scan flush of run
-record checks-scan leaves unknown. A shift leaves the engine in an arbitrary
-state, so a reset must follow before functional use. In the `func` mode
-`scan_en` must be held low. The chain lengths are those that the rebuilt
-top's placement stitched. The scan flush of run record checks-scan (SCAN PASS
-on all eight chains) ran on the netlists before the rebuild, when every chain
-took 875 of the top's flops, and has not been repeated on the rebuilt levels.
-No test patterns have been generated and no fault coverage has been measured.
+depend on `rst_n` or on any functional input, which the scan flush leaves
+unknown. A shift leaves the engine in an arbitrary state, so a reset must
+follow before functional use. In the `func` mode `scan_en` must be held low.
+The chain lengths are those that the top's placement stitched in release 1.1.
+The scan flush of the release run (run record release-1.1, with the bench of
+run record checks-scan) shifted through all eight chains of these netlists
+with those lengths and polarities and gave SCAN PASS. No test patterns have
+been generated and no fault coverage has been measured.
 
 Status
 ------
@@ -528,42 +532,44 @@ Status
      - state
      - run record
    * - `attn_tile`
-     - SIGNOFF PASS, 27 checks pass
-     - tile-signoff (rebuilt tile)
+     - SIGNOFF PASS, 28 checks pass
+     - release-1.1
    * - `sanderling_attn`
-     - SIGNOFF PASS, 29 checks pass
-     - top-signoff (fourth run)
+     - SIGNOFF PASS, 30 checks pass
+     - release-1.1
    * - static IR drop of both levels
-     - passes, VDD 2.35% and VSS 2.28% against 3%
-     - top-signoff, tile-signoff
+     - passes, VDD 2.77% and VSS 2.71% against 3%
+     - release-1.1
    * - flat timing across the levels
      - passes in both modes at SS and FF, every net annotated, least hold
-       +41.4 ps at FF and least setup +133.8 ps at SS across a tile's edge
-     - checks-flat-timing
+       +37.0 ps at FF and least setup +152.1 ps at SS across a tile's edge
+     - release-1.1
    * - top's views against each other and the frozen die
-     - pass on the rebuilt views (LEF against GDS, ports of the LEF and the
-       Liberty models, and the tables of this chapter)
-     - checks-views
+     - passes on the release 1.1 views (LEF against GDS, ports of the LEF and
+       the Liberty models, and the tables of this chapter)
+     - release-1.1
    * - scan flush of both levels
-     - passes on all chains, on the netlists before the rebuild
-     - checks-scan
-   * - cell count
-     - open, 459,953 cells routed against about 430,000
-     - top-cells, tile-hold
-   * - top's Liberty model at SS
-     - open, asks up to 15.9 ps more hold than flat timing, against a
-       tolerance of 10 ps
-     - checks-views-timing
+     - passes on all chains of the release 1.1 netlists
+     - release-1.1
+   * - top's Liberty models against flat timing
+     - passes at SS and FF, within 1 ps on every port group but `scan_en`
+       (up to 3.9 ps), against a tolerance of 10 ps
+     - release-1.1, checks-views-timing
    * - tile's port budgets
-     - open, the top takes more of the cycle at the tile's pins than the
-       budgets leave it, while every path across the edge meets setup
-     - checks-views-timing
+     - passes, the top keeps every budget at the tile's pins at SS
+       (broadcast 600.1 ps against 650 ps)
+     - release-1.1, checks-views-timing
+   * - cell count
+     - open, 464,736 cells routed against about 430,000
+     - top-eco, tile-budgets
    * - reset reach and mutant survivors
      - open, 16 of 32 removed resets show at no port, and mutants survive
-       the benches in four rows of the pending list
+       the benches in three rows of the pending list
+       (``mutant-value-scales-index``, ``mutant-row-sum-flag`` and
+       ``mutant-tile-valid-resets``)
      - checks-reset, bench-mutants
 
-Both levels give SIGNOFF PASS on their own runs. The macro is not signed off
-as a whole until one ``make signoff`` from a clean checkout passes at both
-levels with the project's own checks, and the open items above stand in
+In the release run, one ``make signoff`` from a clean checkout of commit
+a94a38a, both levels gave SIGNOFF PASS and every check of the project's own
+``make signoff-checks`` passed. The items marked open above stand in
 ``signoff/pending`` with their figures, as the README lists them.

@@ -228,6 +228,46 @@ dash means that the stage did not reach the figure.
      - 0
      - 0
      - 5,960
+   * - :doc:`release-1.0`
+     - both levels, ``make signoff`` from a clean checkout
+     - d9f7fc0
+     - SIGNOFF PASS at both levels
+     - tile +39.8, top +29.9
+     - 0
+     - tile +7.7, top +7.3
+     - -
+     - 0
+     - -
+   * - :doc:`tile-budgets`
+     - `attn_tile`, ``route-tile views-tile`` on new port budgets
+     - 3f414ee
+     - routed, 26,769 cells, 683 hold cells
+     - 0 (worst +35.6)
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 4,917.4 with taps
+   * - :doc:`model-hold`
+     - `sanderling_attn`, views of the release 1.0 layout
+     - c1a9bf5
+     - SS model within 0.3 ps of flat timing in hold
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`top-eco`
+     - `sanderling_attn`, ``handoff`` with the new ECO stage
+     - 6a0c25a
+     - routed and repaired, 36,432 cells
+     - 0 (worst +36.8)
+     - 0
+     - +7.2
+     - -
+     - 0
+     - -
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
