@@ -268,6 +268,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - -
+   * - :doc:`release-1.1`
+     - both levels, ``make signoff`` from a clean checkout, then --release
+     - a94a38a (--release at 38957df)
+     - SIGNOFF PASS at both levels, every own script passing
+     - tile +28.9, top +26.8
+     - 0
+     - tile +8.5, top +8.1
+     - -
+     - 0
+     - tile 4,883.6, top 6,040.9
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
