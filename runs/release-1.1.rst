@@ -111,3 +111,7 @@ Run apart from the release run, on the same layouts: the workload power
 at TT (``make clock-top``: worst clock slew 52.2 ps against 60 ps, port
 registers within -12.4 to +14.7 ps of the mean arrival) and the pictures
 (``make figures``). Not run: the cell account of both levels.
+
+Continuous integration (.ci/run with an empty HOME, from a clean clone of
+commit 8d224a6, the release's records included) passed in 8 minutes 2
+seconds.
