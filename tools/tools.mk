@@ -21,9 +21,12 @@ sim_activity = { $(call sim_run_timed,$(1),$(2),$(3),--activity $(5) --activity-
 # place and route: $(call pnr_run,SCRIPT,LOG)
 # PNR_HOOK holds the tool's own settings that a layout stage sources
 # PNR_VIEWS_HOOK holds its timer settings for writing the timing views
+# XTALK_HOOK holds its timer settings for the estimate of crosstalk
 PNR_HOOK = tools/pnr_hook.tcl
 PNR_VIEWS_HOOK = tools/views_hook.tcl
-pnr_run = PNR_HOOK=$(PNR_HOOK) PNR_VIEWS_HOOK=$(PNR_VIEWS_HOOK) $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+XTALK_HOOK = tools/xtalk_hook.tcl
+pnr_run = PNR_HOOK=$(PNR_HOOK) PNR_VIEWS_HOOK=$(PNR_VIEWS_HOOK) XTALK_HOOK=$(XTALK_HOOK) \
+    $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 
 # synthesize: $(call synth_run,TOP,SDC,OUTDIR,FILES,BLACKBOXES,PARAMETERS)
 # a constraint that fails or names nothing is only a warning to gatesyn, so its
