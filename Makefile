@@ -15,6 +15,7 @@ include tools/equiv.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include checks/account.mk
+-include checks/crosstalk.mk
 
 .PHONY: lint
 lint:

@@ -559,6 +559,11 @@ Status
      - passes, the top keeps every budget at the tile's pins at SS
        (broadcast 600.1 ps against 650 ps)
      - release-1.1, checks-views-timing
+   * - crosstalk on the top's buses
+     - not analyzed by sign-off. The longest run of a bus wire beside
+       another net is 88.4 um on M6, and the router's estimate gives setup
+       -196.3 ps at SS (570 endpoints below 0) and hold +1.7 ps at FF
+     - bus-crosstalk
    * - cell count
      - open, 464,736 cells routed against about 430,000
      - top-eco, tile-budgets
@@ -572,4 +577,7 @@ Status
 In the release run, one ``make signoff`` from a clean checkout of commit
 a94a38a, both levels gave SIGNOFF PASS and every check of the project's own
 ``make signoff-checks`` passed. The items marked open above stand in
-``signoff/pending`` with their figures, as the README lists them.
+``signoff/pending`` with their figures, as the README lists them. Neither
+the Liberty models nor sign-off count crosstalk. The crosstalk row was
+measured on the release 1.1 layout by the checks of run record
+bus-crosstalk.

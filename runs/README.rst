@@ -282,4 +282,5 @@ dash means that the stage did not reach the figure.
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
 :doc:`checks-flat-timing`, :doc:`checks-views`,
-:doc:`checks-views-timing`, :doc:`bench-reset` and :doc:`bench-mutants`.
+:doc:`checks-views-timing`, :doc:`bench-reset`, :doc:`bench-mutants` and
+:doc:`bus-crosstalk`.
