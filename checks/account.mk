@@ -5,7 +5,7 @@
 ACCOUNT_DIR        ?= $(BUILD)/account
 ACCOUNT_TOP_DIR    ?= $(TOP_DIR)
 ACCOUNT_TILE_DIR   ?= $(TILE_DIR)
-ACCOUNT_TOP_STAGES ?= scan place cts grt route
+ACCOUNT_TOP_STAGES ?= scan $(if $(filter 1,$(TOP_REPEATERS)),repeaters) place cts grt route
 ACCOUNT_TILE_STAGES ?= scan place cts grt route eco
 ACCOUNT_TOP_SPEF   ?= $(ACCOUNT_TOP_DIR)/route.spef
 ACCOUNT_TILE_SPEF  ?= $(ACCOUNT_TILE_DIR)/final/attn_tile_ff.spef

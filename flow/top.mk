@@ -18,6 +18,20 @@ stand_in_needed = $(if $(filter $(STAND_IN),$(TILE_VIEWS)),$(STAND_IN)/attn_tile
 # placement: nets longer than this, in um, or at a tile pin keep to M4 to M7
 BUS_LENGTH ?= 100
 
+# Planned repeaters (floorplan chapter, Repeaters): a BUFx4 in every channel
+# that a long bus passes, since with a reach of two channels the placement
+# estimates broke the slew limit on 1,557 segments. The return and merge
+# buses into the centre are spread over the core's height in steps of 149
+# rows, which is prime to the 386 rows, so each row takes at most one.
+TOP_REPEATERS   ?= 1
+REPEATER_CELL   ?= BUFx4_ASAP7_75t_L
+REPEATER_REACH  ?= 100
+REPEATER_SPREAD ?= 149
+
+# The ECO on the routed top repairs setup and hold up to these margins, in ps.
+ECO_SETUP_MARGIN ?= 30
+ECO_HOLD_MARGIN  ?= 10
+
 # detailed route: seconds after which a route that does not close is stopped
 ROUTE_TIME_LIMIT ?= 3600
 
@@ -59,7 +73,9 @@ $(STAND_IN)/attn_tile_ff.lib: $(STAND_IN)/model.key
 	$(call stand_in_model,ff,$(FAST_LIBS))
 
 # top layout stages, in order
-top_stage = RESULTS=$(TOP_DIR) BUS_LENGTH=$(BUS_LENGTH) SDC=constraints/sanderling_attn.func.sdc TILE_LEF=$(TILE_LEF) \
+top_stage = RESULTS=$(TOP_DIR) BUS_LENGTH=$(BUS_LENGTH) TOP_REPEATERS=$(TOP_REPEATERS) REPEATER_CELL=$(REPEATER_CELL) \
+    REPEATER_REACH=$(REPEATER_REACH) REPEATER_SPREAD=$(REPEATER_SPREAD) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SDC=constraints/sanderling_attn.func.sdc TILE_LEF=$(TILE_LEF) \
     TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) $(call pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log)
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v flow/top/kit.tcl flow/top/floorplan.tcl $(stand_in_needed) FORCE
@@ -80,9 +96,19 @@ $(TOP_DIR)/scan.key: $(TOP_DIR)/pdn.odb flow/top/kit.tcl flow/top/scan.tcl FORCE
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.key
 	$(call top_stage,scan)
 
-$(TOP_DIR)/place.key: $(TOP_DIR)/scan.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
+# planned repeaters on the long buses, placed with the stage registers
+# before timed placement (floorplan chapter, Repeaters)
+$(TOP_DIR)/repeaters.key: $(TOP_DIR)/scan.odb flow/top/kit.tcl flow/top/repeaters.tcl flow/top/stages.tcl FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(REPEATER_CELL) $(REPEATER_REACH) $(REPEATER_SPREAD))
+
+$(TOP_DIR)/repeaters.odb: $(TOP_DIR)/repeaters.key
+	$(call top_stage,repeaters)
+
+place_input = $(if $(filter 1,$(TOP_REPEATERS)),$(TOP_DIR)/repeaters.odb $(PNR_HOOK),$(TOP_DIR)/scan.odb)
+
+$(TOP_DIR)/place.key: $(place_input) constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
                       flow/top/place.tcl flow/top/stages.tcl flow/top/stitch.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(place_settings) $(BUS_LENGTH))
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(place_settings) $(BUS_LENGTH) $(TOP_REPEATERS))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.key
 	$(call top_stage,place)
@@ -144,7 +170,7 @@ $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.key
 # the routed top after its ECO, the database that later steps read
 $(TOP_DIR)/route.key: $(TOP_DIR)/detail_route.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
                       flow/top/eco.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings))
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.key
 	$(call top_stage,eco)

@@ -1,5 +1,14 @@
 source [file dirname [info script]]/kit.tcl
-read_db $results/scan.odb
+# With planned repeaters the stage registers and repeaters are placed and
+# locked by the repeater stage, and the layout tool's cure of nets near
+# hardened blocks is off from here on, since its buffers would only double
+# the repeaters.
+if {$env(TOP_REPEATERS)} {
+    read_db $results/repeaters.odb
+    source $env(PNR_HOOK)
+} else {
+    read_db $results/scan.odb
+}
 read_sdc $env(SDC)
 source $env(KIT)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -14,7 +23,17 @@ set_false_path -from [get_ports scan_en]
 # one tie cell for each tied pin, so that no constant crosses the die
 repair_tie_fanout -separation 1
 
-source [file dirname [info script]]/stages.tcl
+if {$env(TOP_REPEATERS)} {
+    set stage_registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isSequential]} {
+            lappend stage_registers $inst
+        }
+    }
+    puts "registers placed beside tile pins: [llength $stage_registers]"
+} else {
+    source [file dirname [info script]]/stages.tcl
+}
 global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 foreach inst $stage_registers {
     $inst setPlacementStatus PLACED
