@@ -43,21 +43,26 @@ flush $report
 
 # The last repair saw global routes, and a detailed route can be longer: a
 # hold buffer on a long scan net ended over the slew limit, which sign-off's
-# extraction puts about 5% higher still. The ECO repairs slew and load with a
-# margin of 10%, and setup and hold only where they miss, so that it changes
-# few cells.
+# extraction puts about 5% higher still. The ECO repairs setup and hold up to
+# its own margins, then slew and load with a margin of 20%, since hold repair
+# had slowed a port's buffer over the limit that the global routes hid, and
+# then hold once more with plain buffers where the slew repair took it back.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
-# the kit's hold buffers serve hold repair alone
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 0
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+# The kit's hold buffers serve hold repair, and the slew repair after it
+# may size them too. The ECO leaves out the weakest, HB1: sized into the
+# scan output of the west strip, 90 um from its pin, it gave 329 ps of slew
+# once routed, where the global routes that the repair sees had read less.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+repair_design -slew_margin 20 -cap_margin 10
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, and only the nets on changed cells lose their
