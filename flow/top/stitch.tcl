@@ -193,6 +193,20 @@ proc lockup {net tile next} {
 
 for {set c 0} {$c < $chains} {incr c} {
     set sequence [concat [lsort -real -index 0 $outward($c)] [lsort -decreasing -real -index 0 $back($c)]]
+
+    # The stage registers are clocked with the tiles, some 90 ps before the
+    # others, so that a chain starting on one had that much less for the
+    # path from scan_in at the west end. The first register of the chain
+    # that is not a stage register goes first.
+    if {[lindex $sequence 0 2] in $stage_registers} {
+        for {set k 1} {$k < [llength $sequence]} {incr k} {
+            set inst [lindex $sequence $k 2]
+            if {![[$inst getMaster] isBlock] && $inst ni $stage_registers} {
+                set sequence [linsert [lreplace $sequence $k $k] 0 [lindex $sequence $k]]
+                break
+            }
+        }
+    }
     set net [[$block findBTerm "scan_in\[$c\]"] getNet]
     set flop_count 0
     set after ""
