@@ -76,6 +76,8 @@ def synth_cells(path):
 
 def step_of(name, kind):
     leaf = name.rsplit("/", 1)[-1]
+    if leaf.startswith("repeater_"):
+        return "repeater"
     if leaf.startswith("clkbuf"):
         return "clkbuf"
     match = re.match(r"([a-z_]+?)_?\d+$", leaf)
@@ -199,6 +201,28 @@ def main(argv):
     rows.append(["all"] + [sum(classes[c][step] for c in classes) for step in steps]
                 + [sum(sum(c.values()) for c in classes.values())])
     table(f"repair buffers of {final_name} by the net they serve", ["net"] + steps + ["total"], rows)
+
+    # the floorplan's repeaters by class, and repair buffers on their buses
+    planned = collections.Counter()
+    for name, cell in final["cells"].items():
+        if step_of(name, cell["kind"]) == "repeater":
+            planned[name.split("_")[1]] += 1
+    if planned:
+        beyond = collections.Counter()
+        for name, cell in final["cells"].items():
+            if name in reference["cells"] or cell["kind"] != "buffer":
+                continue
+            if step_of(name, cell["kind"]) in ("hold", "clkbuf", "repeater"):
+                continue
+            if cell["class"].endswith(" planned"):
+                beyond[cell["class"].split()[0]] += 1
+        rows = [[cls, count] for cls, count in sorted(planned.items())]
+        rows.append(["all", sum(planned.values())])
+        table(f"repeaters of the plan in {final_name}, by bus class", ["class", "repeaters"], rows)
+        rows = [[cls, count] for cls, count in sorted(beyond.items())]
+        rows.append(["all", sum(beyond.values())])
+        table(f"repair buffers of {final_name} on the planned buses, beyond the plan, by the net they serve",
+              ["net", "buffers"], rows)
 
     # tiles crossed by the nets of repair buffers
     crossed = collections.Counter()

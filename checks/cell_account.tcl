@@ -151,6 +151,24 @@ proc sinks_of {net} {
     return $found
 }
 
+# whether a tree of buffers holds a repeater of the floorplan's plan
+proc planned_tree {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            if {[string match repeater_* [$inst getName]]} {
+                return 1
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [planned_tree $output]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc port_base {bterm} {
     regsub {\[.*$} [$bterm getName] {} base
     return $base
@@ -228,6 +246,9 @@ proc net_class {net} {
     }
     if {$detail eq ""} {
         set detail -
+    }
+    if {$class ni {clock unconnected} && [planned_tree $root_net]} {
+        append class " planned"
     }
     set ::class_cache($key) [list $class $detail $crossed [um [expr {$high eq "" ? 0 : $high - $low}]]]
     return $::class_cache($key)
