@@ -237,4 +237,5 @@ figures: $(TILE_DIR)/final.png $(TOP_DIR)/route.png $(TOP_DIR)/ir.png
 	convert $(TILE_DIR)/final.png -resize 480x doc/figures/tile_route.png
 	convert $(TOP_DIR)/route.png -resize 1600x doc/figures/top_route.png
 	convert $(TOP_DIR)/route_west.png -resize 750x doc/figures/top_route_west.png
+	convert $(TOP_DIR)/route_repeaters.png -resize 900x doc/figures/top_repeaters.png
 	convert $(TOP_DIR)/ir.png -resize 2400x doc/figures/top_ir.png

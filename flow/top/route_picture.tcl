@@ -27,5 +27,15 @@ proc draw {} {
     set dbu [$block getDbUnitsPerMicron]
     set height [expr {double([$die dy]) / $dbu}]
     save_image -area [list 0 0 [expr {3.0 * $height}] $height] -width 1500 $results/route_west.png
+
+    # tiles 5 to 7 with their channels and the centre, the plan's repeaters
+    # lit among the cells, with the M6 and M7 wires
+    set centre [lindex [[$block findRegion centre] getBoundaries] 0]
+    set east [expr {double([$centre xMax]) / $dbu + 2.0}]
+    select -type Inst -name repeater_* -highlight 0
+    foreach layer {M5} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    save_image -area [list [expr {$east - 2.4 * $height}] 0 $east $height] -width 1500 $results/route_repeaters.png
 }
 gui::show draw false
