@@ -169,3 +169,184 @@ The top was not rebuilt or routed with the new grid, and sign-off's ir check
 and the DRC deck were not run on it. The wider M5 straps in the top's rows
 bring via stacks with more cuts (for example 1 x 5 bars from M5 to M6 and 8
 cuts from M2 to M3), which no DRC run has seen, so they were left out.
+
+Rise in release 1.1
+-------------------
+
+Sign-off read the top's drop as 2.14% (VDD) and 2.08% (VSS) in release 1.0
+(commit d9f7fc0) and as 2.49% and 2.47% in release 1.1 (commit a94a38a), at
+the north end of tile 6's channel in both and at the same tile power of
+14.56 mW. Both tops were rebuilt and sign-off's ir step ran on each::
+
+   1.0  drop/VDD: 2.1389 % (at most 2.6), 15 mV at rebuffer16660 (595.674, 106.65)
+   1.0  drop/VSS: 2.0797 % (at most 2.6), 14.6 mV at rebuffer16660 (595.674, 106.92)
+   1.1  drop/VDD: 2.489 % (at most 2.6), 17.4 mV at rebuffer16622 (595.728, 107.19)
+   1.1  drop/VSS: 2.4743 % (at most 2.6), 17.3 mV at rebuffer16622 (595.728, 106.92)
+
+The flow's analysis with the instance powers of each run read the same
+figures (15.0 and 14.6 mV, 17.4 and 17.3 mV).
+
+Between the two releases the grid, the tile's LEF, the tiles' power and the
+top's synthesized netlist are the same. The supply nets of the two DEFs match
+line for line, and the top's own cells draw 34.04 mW and 34.01 mW. The top's
+layout scripts are unchanged up to detailed routing. The tile's timing views
+did change, because the tile was rebuilt with its new port budgets (run record
+tile-budgets), and the top's timed placement and repair came out differently.
+Of the top's 13,698 synthesized cells, 13,099 stand elsewhere (by 0.9 um in
+the median), and the top has 36,432 cells against 35,841. The flow of
+release 1.1, given the tile views of release 1.0, rebuilt release 1.0's top
+cell for cell but for the one cell that its ECO resized, and the analysis read
+2.14% and 2.08% on it.
+
+Cause
+~~~~~
+
+The worst cell stands in the top row, 1.4 um east of tile 6's pin edge. The
+rows between that edge and the channel's first M5 straps (VSS at x = 598.86
+um, VDD at 599.05 um) and north of the last M6 straps (VSS at y = 102.06 um,
+VDD at 102.44 um) draw their current along one M5 strap of 0.12 um, over up
+to 5.4 um, and through its via to M6. In release 1.1 repair left more
+broadcast repeaters in that corner, here taken up to the midpoint between the
+channel's two M5 straps of a net (x = 601.56 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - north-west corner of tile 6's channel
+     - release 1.0
+     - release 1.1
+   * - cells
+     - 145
+     - 185
+   * - of which repair buffers
+     - 139
+     - 175
+   * - power of the cells
+     - 0.542 mW
+     - 0.668 mW
+   * - tile pins on their nets
+     - 15 (9 of tile 6, 6 of tile 7)
+     - 43 (28 of tile 6, 15 of tile 7)
+   * - the whole channel north of the M6 strap
+     - 218 cells, 0.822 mW
+     - 264 cells, 0.974 mW
+   * - current up the VDD M5 strap from M6
+     - 0.658 mA
+     - 0.790 mA
+   * - current up the VSS M5 strap from M6
+     - 0.683 mA
+     - 0.818 mA
+
+The table below follows the path from the mesh to the worst cell in the
+flow's drop maps by layer (1 um bins). Of the 2.76 mV that VSS gained, 0.20
+mV arises at M6 and above, 0.35 mV in the M5 to M6 via, 1.17 mV along the M5
+strap and 1.04 mV in the rails and stacks from M5 down to the cell. VDD
+gained 2.46 mV in about the same shares.
+
+.. list-table:: Drop along the path to the worst cell (mV)
+   :header-rows: 1
+
+   * - node
+     - VDD, 1.0
+     - VDD, 1.1
+     - VSS, 1.0
+     - VSS, 1.1
+   * - M8 strap
+     - 0.24
+     - 0.26
+     - 0.55
+     - 0.58
+   * - M7 strap
+     - 2.15
+     - 2.27
+     - 1.82
+     - 1.93
+   * - M6 strap nearest the north edge
+     - 3.35
+     - 3.58
+     - 2.76
+     - 2.96
+   * - M5 strap at the M6 strap
+     - 5.44
+     - 6.02
+     - 4.91
+     - 5.46
+   * - M5 strap at the north row
+     - 10.72
+     - 12.40
+     - 10.75
+     - 12.47
+   * - M1 at the worst cell
+     - 14.97
+     - 17.43
+     - 14.56
+     - 17.32
+
+To separate power from placement, the 13,714 synthesized cells, whose names
+are the same in both netlists, took the other release's powers on each
+layout. Repair cells kept their own, because their names come from each
+repair run and stand for other buffers in the other layout. Swapped by name
+as well, they put the worst VDD cell at x = 1,080.6 um on release 1.1's
+layout (2.87%), a spot that neither layout has.
+
+.. list-table:: The flow's analysis
+   :header-rows: 1
+
+   * - layout
+     - instance powers
+     - VDD
+     - VSS
+   * - release 1.0
+     - release 1.0
+     - 2.14%
+     - 2.08%
+   * - release 1.0
+     - synthesized cells from release 1.1
+     - 2.14%
+     - 2.08%
+   * - release 1.1
+     - synthesized cells from release 1.0
+     - 2.49%
+     - 2.47%
+   * - release 1.1
+     - release 1.1
+     - 2.49%
+     - 2.47%
+   * - flow of release 1.1, tile views of release 1.0
+     - release 1.0
+     - 2.14%
+     - 2.08%
+
+Each swap left every node of the path above as it was to 0.01 mV. The rise
+is therefore a change of the top's placement and repair, which followed the
+tile's new views, and neither the grid nor any power moved it. The release
+1.1 layout reads 17.4 mV (2.49%) on VDD at that cell, 0.11% inside the top's
+share. On VSS the north ends of other channels moved too, from 0.6 mV lower
+(tile 4's channel) to 1.4 mV higher (tile 10's), so the figure follows
+wherever repair leaves repeaters in the rows above the last M6 strap.
+
+Runs
+~~~~
+
+Release 1.0 was rebuilt in a checkout of commit d9f7fc0 with a build folder
+of its own, and release 1.1 is the working build of commit 1901d33, which
+builds as a94a38a does. On each, with the analysis's maps written::
+
+   make route-tile views-tile THREADS=4           # release 1.0 only
+   make route-top final-top gds-top THREADS=4     # release 1.0 only
+   signoff run signoff/sanderling_attn.toml --only ir --out OUT
+   make ir-map-top THREADS=4 IR_POWERS=OUT/ir/VSS.tcl
+
+The ir step took 6.5 minutes on each top and the analysis 3 to 4.5 minutes.
+The swaps ran flow/top/ir_map.tcl on the same DEFs with copies of the
+powers file. The mixed top was built with ``make route-top`` at commit
+1901d33 in a build folder that held release 1.0's tile views.
+
+Not run
+~~~~~~~
+
+Only sign-off's ir step ran on the rebuilt tops, and the mixed top had the
+flow's analysis alone, with release 1.0's powers (its one resized cell kept
+its old figure). The drops by layer are read from the maps' bins, not from
+the solver's nodes. Which arcs of the tile's views moved the repair was not
+traced, and no change of the grid was tried.
