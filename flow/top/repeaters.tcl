@@ -329,7 +329,12 @@ foreach net [$block getNets] {
 
     # The return buses and the merges that run on to the centre are spread
     # over the core's height. In the rows of their pins they doubled the
-    # unload group's tracks over the near tiles.
+    # unload group's tracks over the near tiles. A spread merge leaves its
+    # tile through a repeater in the tile's own channel, in the pin's row,
+    # since the tile's output drives weaker than a repeater: made to turn to
+    # the spread row itself, it drew three slew buffers a bit and took
+    # 549 ps of the 550 ps budget of `ul_data`.
+    set pin_row $row
     set passing [expr {$class eq "return"}]
     if {$class eq "merge"} {
         foreach load $loads {
@@ -355,10 +360,25 @@ foreach net [$block getNets] {
         set branch [lsort -integer -index 1 $branch]
         set position 0
         set current $net
-        while {[lindex [lindex $branch end] 1] - $position > $reach} {
+        set own ""
+        if {$class eq "merge" && $passing} {
+            foreach channel $channels {
+                # the pin lies just inside the tile, on the channel's edge
+                if {[lindex $channel 0] - $halo <= $driver_x && $driver_x <= [lindex $channel 1] + $halo} {
+                    set own $channel
+                }
+            }
+        }
+        while {$own ne "" || [lindex [lindex $branch end] 1] - $position > $reach} {
             # the farthest channel within reach, or else the nearest beyond
             set chosen ""
-            foreach channel $channels {
+            set bus_row $row
+            if {$own ne ""} {
+                set chosen [list $own 0 0]
+                set bus_row $pin_row
+                set own ""
+            }
+            foreach channel [expr {$chosen eq "" ? $channels : {}}] {
                 lassign $channel x0 x1
                 set near_edge [expr {$direction > 0 ? $x0 - $driver_x : $driver_x - $x1}]
                 set far_edge [expr {$direction > 0 ? $x1 - $driver_x : $driver_x - $x0}]
@@ -380,7 +400,7 @@ foreach net [$block getNets] {
                     }
                 }
             }
-            if {$chosen eq "" || [lindex $chosen 1] >= [lindex [lindex $branch end] 1]} break
+            if {$chosen eq "" || ([lindex $chosen 1] > 0 && [lindex $chosen 1] >= [lindex [lindex $branch end] 1])} break
             lassign $chosen channel near_edge far_edge
             lassign $channel x0 x1 tile side
 
@@ -391,9 +411,9 @@ foreach net [$block getNets] {
             set low [expr {$x0 + $halo}]
             set high [expr {$x1 - $halo}]
             set span [expr {($high - $low - $width) / $site_width}]
-            set preferred [expr {$low + (($row * 7) % max(1, $span)) * $site_width}]
+            set preferred [expr {$low + (($bus_row * 7) % max(1, $span)) * $site_width}]
             set x ""
-            foreach try [list $row [expr {$row + 1}] [expr {$row - 1}] [expr {$row + 2}] [expr {$row - 2}]] {
+            foreach try [list $bus_row [expr {$bus_row + 1}] [expr {$bus_row - 1}] [expr {$bus_row + 2}] [expr {$bus_row - 2}]] {
                 if {$try < 0 || $try >= $row_count} continue
                 set x [free_site $try $low $high $preferred $width]
                 if {$x ne ""} {
@@ -402,7 +422,7 @@ foreach net [$block getNets] {
                 }
             }
             if {$x eq ""} {
-                error "repeaters: no free site in the channel of $tile near row $row for [$net getName]"
+                error "repeaters: no free site in the channel of $tile near row $bus_row for [$net getName]"
             }
             set y [expr {[$core yMin] + $placed_row * $row_height}]
             set name "repeater_${class}_$made"
