@@ -7,7 +7,8 @@ worked concrete cases through it and reported only faults that they could show.
 Each finding is kept below with its failing case, its severity, the fix now in
 the design and the test or run that covers it. DR-1 to DR-12 come from that
 review, DR-13 and DR-14 from a second review, and DR-15 was found while the
-Interface chapter was written. The bench runs named below pass on the RTL
+Interface chapter was written. DR-16 to DR-19 come from a review of the
+repeater plan's work order against the budgets. The bench runs named below pass on the RTL
 as committed with the benches.
 
 .. list-table::
@@ -208,6 +209,45 @@ as committed with the benches.
        later and gives no tighter bound.
      - Tile and engine bench runs `+test=scales`, with gap-free key blocks and
        different scales in every group. Both pass.
+
+   * - DR-16
+     - serious
+     - Repeater chains into or out of a tile were checked only against the
+       937.5 ps period. A chain 50 ps slower passes that and breaks the tile's
+       signed-off port budgets (650, 550, 700 and 600 ps, of which release
+       1.1 uses 600.1, 476.4, 650.7 and 563.1 ps).
+     - Each class that starts or ends at a tile pin is held to the tile's
+       budget, with the stage registers' late clock, 30 ps of uncertainty and
+       5% derate (Floorplan chapter, section Repeaters). The tile is not
+       reopened.
+     - Tile budget cross-check on the routed top with repeaters (run record
+       release-1.2).
+   * - DR-17
+     - serious
+     - Repeaters in the channels add current at the top's worst drop spot
+       (north edge, x = 595.7 um), which had 0.11% of the top's 2.6% share
+       left.
+     - The rise of the drop from 2.14% to 2.49% is traced first (run record
+       top-ir), and each channel's repeater power is compared with the power
+       that release 1.1 drew there before the sites are fixed (run record
+       top-repeaters).
+     - The flow's drop analysis and sign-off's ir check on the routed top with
+       repeaters (run record release-1.2).
+   * - DR-18
+     - serious
+     - The same site rule was tried once and gave 16,788 violations in the
+       router's estimate and 6,069 hold buffers at the clock tree against
+       3,435.
+     - The plan says what differs, and the stage is judged at global route on
+       the router's estimate and the hold buffers against release 1.1.
+     - Global-route figures of eleven tries (run record top-repeaters).
+   * - DR-19
+     - serious
+     - The record check holds figures within 2% of runs/signoff.csv, so a
+       release run on the moved top fails before the record is renewed.
+     - The record is renewed with ``--record`` on the working build and
+       committed before the release run.
+     - Release run (run record release-1.2).
 
 The reviewers also recomputed and found sound the beat split, the block and
 pass lengths, the dot-product widths, the reuse of the score buffer, the

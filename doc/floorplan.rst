@@ -220,8 +220,8 @@ top-floorplan.
 .. figure:: figures/top_route_west.png
    :width: 480
 
-   The west end of the routed top (release run of commit a94a38a (run record
-   release-1.1)): the west strip, tiles 0 to 3 and their channels,
+   The west end of the routed top (layout of commit 8f68e55, which the
+   release 1.2 run rebuilds (run record release-1.2)): the west strip, tiles 0 to 3 and their channels,
    with the M5 to M7 signal wires.
 
 The regions are inclusive. The west stage stands in tile 3's channel and the
@@ -230,6 +230,137 @@ its tile's pins, and both near stages stand in the centre. The margins above
 and below the tiles are blocked on M1 to M5. Before global placement, the
 1,540 registers of the stages that drive or collect tile pins are placed in
 the row of their pin, at the edge of their region that faces it.
+
+Repeaters
+~~~~~~~~~
+
+Every long bus of the top is repeated by a BUFx4_ASAP7_75t_L in each
+channel that it passes, on M6 between channels with M5 and M7 for the drops.
+The repeaters are placed and fixed by the repeater stage (flow/top/repeaters.tcl)
+before timed placement, with the stage registers, and repair may neither
+remove nor resize them. A repeater stands in the row of its bus, away from
+the channel's ends, at a place that shifts from row to row so that the via
+stacks of neighbouring buses use different tracks. Loads in its channel, such
+as the tile's own pin, and all loads beyond it hang on its output.
+
+.. list-table:: Repeated buses at 16 tiles, one side (the other is its mirror)
+   :header-rows: 1
+
+   * - class
+     - from
+     - to
+     - channels with repeaters, west side
+     - bits
+     - repeaters, both sides
+   * - source
+     - source registers in the centre
+     - halfway stage in the channel of tile 3
+     - 6, 5 and 4
+     - 258
+     - 1,552
+   * - far
+     - halfway stage
+     - tiles 3 to 0
+     - 2 and 1
+     - 252
+     - 1,008
+   * - near
+     - equal stage in the centre
+     - tiles 7 to 4
+     - 6 and 5
+     - 252
+     - 1,008
+   * - merge
+     - `ul_data` of tiles 0 and 1, and of tiles 4 and 5
+     - the merge gates of the halfway stage, and of the centre
+     - 1 and 2; 4, 5 and 6
+     - 128 a tile
+     - 2,048
+   * - return
+     - return registers of the halfway stage
+     - the centre's merge
+     - 4, 5 and 6
+     - 128
+     - 771
+   * - other
+     - west strip (reset, sequencer)
+     - centre and stages
+     - 0 to 6
+     - 4
+     - 22
+
+The repeater's drive and intrinsic delay are fitted to its SS tables (0.63 V,
+100 C) and the wire is priced with the kit's own values, which serve every
+corner. flow/top/repeater_spacing.py prints the derivation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - M6, the kit's values
+     - 11.86 ohm and 0.176 fF a micron
+   * - the kit's average signal wire, which placement estimates use
+     - 32.32 ohm and 0.173 fF a micron
+   * - BUFx4 at SS, input slew 40 ps
+     - 0.526 fF input, 1.154 kOhm drive, 37.4 ps intrinsic delay
+   * - segment of least delay a micron on M6, sqrt(2 (t0 + R Cin) / (r c))
+     - 191 um
+   * - channel pitch (tile and channel)
+     - 85.59 um
+   * - stage of one pitch, with a 0.74 fF tile pin (the largest `bc_` pin)
+     - 65.4 ps on M6 (0.76 ps a micron), far-end slew 59 ps
+   * - stage of two pitches
+     - 107.1 ps on M6 (0.63 ps a micron), far-end slew 123 ps
+
+.. figure:: figures/top_repeaters.png
+   :width: 600
+
+   Tiles 5 to 7 with their channels and the west part of the centre, routed
+   (layout of commit 8f68e55 (run record release-1.2)), with the plan's
+   repeaters lit. The repeaters' places shift from row to row across each
+   channel, and tile 7's channel, next to the centre, holds none.
+
+Repeaters stand only in channels, the centre and the west strip, since the
+tiles fill the core's height, so a segment spans one or two channel pitches.
+Two pitches lie nearest the optimum, and with a repeater driving them both
+models stay under the 320 ps slew limit. A bus, however, also leaves a tile's
+`ul_data` output, which drives weaker than a repeater (177 ps of transition
+at 46 fF in the tile's SS view), and leaves a register or turns to another
+row. With repeaters every second channel, the placement estimates broke the
+slew limit on 1,557 segments, 996 of them from tile outputs, and repair added
+2,960 buffers beyond the 2,299 planned. A repeater in every channel broke it
+on 80, so the plan takes one pitch, at 0.76 ps a micron and about 20% more
+delay than two pitches. The registers that drive a repeated bus are sized to
+SDFHx4, which drives like the repeater (1.28 kOhm against 2.55 kOhm for
+SDFHx1), and the gates at the ends of a bus that belong to no region are
+kept in the region where the plan takes them. Left free, the centre's merge
+of both sides' returns was placed midway between the last repeaters of the
+two sides and doubled the run of one of them.
+
+Kept in the rows of their pins, the buses crowd the unload group's rows over
+the tile next to the centre. There the merges of three tiles, the far
+stage's return and a few stage bits, about 518 wires, meet about 547 M6
+tracks (35 um at the 64 nm pitch), and the global route of that try left an
+estimate of 14,147 router violations (run record top-repeaters). The return
+buses and the merges that run on into the centre are therefore spread over
+the core's height, the k-th of a class in row 149 k modulo 386, which puts
+at most one in a row. A spread merge first passes a repeater in its tile's
+own channel, in the pin's row, so that a repeater and not the tile's output
+drives the turn to the spread row. Without it, the turn drew three repair
+buffers a bit and the merge from tile 11 took 548.9 ps of the 550 ps unload
+budget.
+
+The stage delays leave the tile's port budgets their margin. The longest
+chain into a tile, from the near stage to tile 4 or from the halfway stage to
+tile 0, has two repeaters and three segments, about 70 ps of clock to output
+and 200 ps of wire and repeaters at SS, against the 650 ps budget of the `bc_`
+inputs. The longest merge, from tile 4, has three repeaters and the merge
+gate, about 250 ps against the 550 ps of `ul_data`. The source and
+return buses run between top registers over about 350 um, four segments or
+about 330 ps with clock to output and setup, against the 937.5 ps period.
+The budget cross-check against flat timing measures each class on the routed
+layout (Constraints chapter).
 
 Power grid
 ~~~~~~~~~~
@@ -249,8 +380,9 @@ lands.
    :width: 800
 
    Static drop on VSS at the cells of the routed top with the M7 pairs beside
-   the tiles, at the power of the release run of commit a94a38a (run record
-   release-1.1), 2.47% worst, drawn by ``make ir-map-top``.
+   the tiles, at the power of sign-off's ir step on the layout of commit
+   8f68e55 (run record release-1.2), 1.56% worst, drawn by ``make
+   ir-map-top``.
 
 Scan
 ~~~~

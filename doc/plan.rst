@@ -466,17 +466,18 @@ The top's estimate counts about 4,000 repeaters on the buses and 2,000 OR gates
 of the unload merge.
 
 The routed design is larger than planned, and the planned size is corrected to
-the measured one, 464,736 cells at `TILES` = 16 (run records tile-hold,
-tile-budgets and top-cells). Each routed tile holds 26,769 cells: 23,974 from
-synthesis, taps, repair buffers and ties added at placement, the clock tree
-and 683 hold cells. The routed top holds 36,432 cells: 14,390 from
-synthesis, about 18,600 repair buffers on the buses into, over and out of the
-tiles (counted on the layout of run record top-cells), 2,675 hold cells, the clock tree and the rest from resizing and
-remapping. The bus buffers stand in for the planned repeaters, which were
-built and then dropped (run record top-cells). The tile stays near its
-planned size, and the top is about two and a half times its estimate.
+the measured one, 456,440 cells at `TILES` = 16 (run records tile-hold,
+tile-budgets and top-repeaters). Each routed tile holds 26,769 cells: 23,974
+from synthesis, taps, repair buffers and ties added at placement, the clock
+tree and 683 hold cells. The routed top holds 28,136 cells: 14,390 from
+synthesis, the 6,409 repeaters of the floorplan's plan (Floorplan chapter,
+section Repeaters), 432 repair buffers on the repeated buses beyond the plan,
+2,542 hold cells, 458 clock buffers, and the rest from repair on other nets,
+ports, ties and lockup latches. The top's estimate above counted about 4,000
+repeaters, at a reach of two channels, where the plan needs one. The tile
+stays near its planned size, and the top is about twice its estimate.
 
-.. list-table:: Routed cells at `TILES` = 16
+.. list-table:: Routed cells at `TILES` = 16, layout of commit 8f68e55
    :header-rows: 1
 
    * - part
@@ -484,9 +485,9 @@ planned size, and the top is about two and a half times its estimate.
    * - 16 tiles of 26,769
      - 428,304
    * - top
-     - 36,432
+     - 28,136
    * - all
-     - 464,736
+     - 456,440
 
 Scan flops take most of the tile's area, so its area is
 estimated from its flops and cells as follows.

@@ -278,6 +278,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 4,883.6, top 6,040.9
+   * - :doc:`top-repeaters`
+     - `sanderling_attn`, twelve tries of the planned repeaters, the last with ``handoff`` and a whole sign-off with --record
+     - 8f68e55
+     - SIGNOFF PASS, 28,136 cells, 6,409 repeaters and 432 repair buffers beyond them
+     - 0 (worst +19.4)
+     - 0
+     - +9.4
+     - 646 (estimate)
+     - 0
+     - 4,388.6
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

@@ -218,6 +218,52 @@ changed (cap in fF, then slew, delay and arrival in ps, at SS):
 The near stages and sources of the west half give 352 ends against 150 of
 the east half, which was not traced. Hold holds with coupling at both corners, with 1.7 ps left at FF.
 
+Layout with planned repeaters
+-----------------------------
+
+The routed top of commit c417467, with a BUFx4 in every channel that a bus
+passes (run record top-repeaters), was measured with ``make bus-coupling
+bus-crosstalk THREADS=4`` on the working build.
+
+::
+
+   longest coupled run: 87.7 um on M6, net _02213_ (bit of _02213_, over tiles, no tile pin) beside net _02201_,
+       y = 36.432 um, from 1000.9 to 1088.6 um
+   bus wire beside another net: 505376 um of 995031 um of straight wire (50.8%)
+
+.. list-table:: Worst slack (ps) and endpoints below 0, the router's estimate, layout of c417467
+   :header-rows: 1
+
+   * - check
+     - without coupling
+     - with coupling
+   * - setup at SS, bus paths
+     - +46.7, 0
+     - -146.1, 123
+   * - setup at SS, all paths
+     - +30.0, 0
+     - -146.1, 149
+   * - hold at FF, bus paths
+     - +11.0, 0
+     - +7.3, 0
+   * - hold at FF, all paths
+     - +10.0, 0
+     - -4.9, 1
+   * - hold at SS, bus paths
+     - +31.9, 0
+     - +22.1, 0
+   * - hold at SS, all paths
+     - +23.4, 0
+     - -17.5, 1
+
+The longest run on one net is now bounded by the channel pitch, 85.6 um
+between repeaters, and most of the longest runs lie between two repeaters'
+outputs. A bit's wire still has a neighbour one track away for hundreds of
+um along its chain. The estimate's setup ends below 0 fell from 570 to 149,
+most of them from the tiles' `ul_data` into the near stages (72) and on the
+returns into the centre (31). Its worst setup path is the scan input's first
+hop, and two hold ends below 0 appear with coupling that are not bus paths.
+
 Inputs that fail
 ----------------
 
@@ -248,8 +294,7 @@ buses, or the router's cure from global route on, are the usual ones, and
 the cure's cost is in run record cells-account. The estimate was not held to
 any crosstalk analysis with real aggressor alignment, and its setup figure
 should be read as the size of the risk rather than a slack. The `shift` mode
-and the tiles' own wires were not looked at. The layout with planned
-repeaters on the buses, which was being built at the same time, was not
-measured. Both checks run on any routed top. The coupling check counts only
+and the tiles' own wires were not looked at. Both checks run on any
+routed top. The coupling check counts only
 straight wires on the same layer, not vias, patches or the layers above and
 below.

@@ -13,15 +13,15 @@ attn_tile,timed_endpoints,32092
 attn_tile,wire_length_um,218883
 sanderling_attn,bench_cycles,49711
 sanderling_attn,bench_pass_cycles,16449
-sanderling_attn,cell_area_um2,6040.9
+sanderling_attn,cell_area_um2,4388.57
 sanderling_attn,core_area_um2,141615
 sanderling_attn,die_area_um2,156079
 sanderling_attn,excepted_endpoints,0
 sanderling_attn,exceptions,2
-sanderling_attn,hold_slack_ns,0.008097
+sanderling_attn,hold_slack_ns,0.009353
 sanderling_attn,period_ns,0.9375
-sanderling_attn,power_mw,266.969
-sanderling_attn,setup_slack_ns,0.02675
+sanderling_attn,power_mw,260.837
+sanderling_attn,setup_slack_ns,0.019439
 sanderling_attn,synth_cells,14390
 sanderling_attn,timed_endpoints,36508
-sanderling_attn,wire_length_um,1.17519e+06
+sanderling_attn,wire_length_um,1.10532e+06
