@@ -9,9 +9,14 @@ far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
 Figures below name the run that made them. The views are those of release
-1.1, written by the release run of commit a94a38a (run record release-1.1),
-which also signed off both levels. They hold the top of run record top-eco
-(36,432 cells), built on the tile of run record tile-budgets (26,769 cells).
+1.2. Its top carries planned repeaters on the long buses (Floorplan chapter,
+section "Repeaters", and run record top-repeaters) and holds 28,136 cells. It
+is built on the tile of run record tile-budgets (26,769 cells), which is
+unchanged since release 1.1. The figures of the top marked release-1.2 were
+read from the working build of commit 8f68e55, the layout that release 1.2's
+run rebuilds (run record release-1.2). The figures of the tile are those of
+release 1.1, written by the release run of commit a94a38a (run record
+release-1.1).
 
 Views
 -----
@@ -237,7 +242,8 @@ Clock
 
 `clk` is on the south edge at x = 714.256 um, beside the `res_` pins. In the
 `func` mode it runs at 937.5 ps with `scan_en` low, and in the `shift` mode at
-10 ns with `scan_en` high. Its pin capacitance is about 13 fF.
+10 ns with `scan_en` high. Its pin capacitance is about 12 fF in the models
+of release-1.2.
 
 The port budgets below count from the mean clock arrival at the macro's own
 registers, not from the clock pin. The NPU's tree must therefore reach `clk`
@@ -253,19 +259,18 @@ so a timing run of the NPU with the models accounts for it.
      - clock tree path in the Liberty model, least and greatest
      - mean arrival at the top's own registers
    * - SS, 0.63 V, 100 C
-     - 497.7 ps, 601.9 ps
-     - 582.9 ps
+     - 513.0 ps, 608.3 ps
+     - 607.0 ps
    * - TT, 0.70 V, 25 C
-     - 375.6 ps, 449.9 ps
-     - 436.3 ps
+     - 387.8 ps, 461.7 ps
+     - 458.2 ps
    * - FF, 0.77 V, 0 C
-     - 305.3 ps, 365.6 ps
-     - 353.3 ps
+     - 313.2 ps, 379.1 ps
+     - 374.1 ps
 
 The clock tree paths are read from the hand-off Liberty models, and the mean
-arrivals are the top's sign-off figures, both from the release run (run
-record release-1.1).
-The paths grow by about 41 ps (rising) at SS when the clock slew at the pin
+arrivals are the top's sign-off figures, both from release-1.2.
+The paths grow by about 42 ps (rising) at SS when the clock slew at the pin
 reaches 300 ps, which is the pin's limit.
 
 Reset
@@ -304,7 +309,7 @@ counted from the mean clock arrival at the macro's registers. The least delay
 is 0 on every port, so the NPU may change an input at that mean arrival. The
 macro was timed with every input driven by a BUFx4_ASAP7_75t_R and with the
 output loads below. The pin capacitances are the largest of each port at SS in
-the Liberty model.
+the Liberty model of release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -320,25 +325,27 @@ the Liberty model.
      - 375 ps
      - 2.5 ns
      - 4 fF
-     - 0.6 to 1.8 fF
+     - 0.5 to 1.2 fF (bus bits), 3.4 fF (`kv_valid`)
    * - `res_valid`, `res_data`, `res_last`, `res_ready`
      - vector unit, south
      - 420 ps
      - 2.5 ns
      - 4 fF
-     - 9.2 fF (`res_ready`)
+     - 8.5 fF (`res_ready`)
    * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`, `rst_n`
      - NPU sequencer, west
      - 500 ps
      - 2.5 ns
      - 10 fF
-     - 0.8 fF (`seq_enable`), 3.7 fF (`rst_n`)
+     - 0.9 fF (`seq_enable`), 2.5 fF (`rst_n`)
    * - `scan_en`, `scan_in`, `scan_out`
      - test
      - 500 ps
      - 2.5 ns
      - 4 fF
-     - 11.5 fF (`scan_en`), 0.7 to 2.8 fF (`scan_in`)
+     - 4.3 fF (`scan_en`), 1.4 to 2.5 fF (`scan_in`)
+
+The unwired pins `kv_side[63:48]` show 0.01 fF.
 
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
@@ -410,40 +417,40 @@ the tile's own sign-off measures its bench's directed run, which draws
      - value
      - source
    * - power of the macro
-     - 267.0 mW, of which 233.0 mW in the 16 tiles at 14.56 mW each
-     - the top's sign-off in release-1.1
+     - 260.8 mW, of which 233.0 mW in the 16 tiles at 14.56 mW each
+     - the top's sign-off in release-1.2
    * - current per rail
-     - 381.4 mA
+     - 372.6 mA
      - the power over 0.70 V, and the sum over the straps
    * - current per strap
-     - VDD 4.57 to 7.89 mA, VSS 4.90 to 7.94 mA, mean 5.78 mA
+     - VDD 4.57 to 8.29 mA, VSS 4.79 to 8.29 mA, mean 5.65 mA
      - vias into each strap in the IR step of the top's sign-off in
-       release-1.1, summed by checks/view_pin_table.py --currents
+       release-1.2, summed by checks/view_pin_table.py --currents
    * - straps that draw the most
-     - over the central region, 7.89 mA at x = 705.96 um (VDD) and 7.94 mA at
-       x = 703.36 um (VSS)
+     - over the central region, 8.29 mA at x = 727.56 um (VDD) and 8.29 mA at
+       x = 724.96 um (VSS)
      - as above
    * - static drop of the top's grid
-     - VDD 2.49% (17.4 mV), VSS 2.47% (17.3 mV)
-     - the top's sign-off in release-1.1
+     - VDD 1.71% (11.9 mV), VSS 1.56% (10.9 mV)
+     - the top's sign-off in release-1.2
    * - static drop within a tile
      - VDD 0.28% (1.9 mV), VSS 0.23% (1.6 mV)
      - the tile's sign-off in release-1.1, at the tile's own 10.53 mW
    * - drop of both levels
-     - VDD 2.77%, VSS 2.71%
-     - the sum of the two (``make check-ir-sum``), against the
-       specification's 3% per rail
+     - VDD 1.98%, VSS 1.79%
+     - the sum of the two (checks/ir_sum.py, as ``make check-ir-sum`` runs
+       it), against the specification's 3% per rail
 
 The specification's 3% per rail counts from the M9 straps and is shared
 between the top (2.6%) and the tile (0.4%), so the shares leave nothing for
-the NPU grid. Measured, the macro leaves 0.23% of VDD (1.6 mV) and 0.29% of
-VSS (2.1 mV). Note that the tile's drop was taken at its directed run's
+the NPU grid. Measured, the macro leaves 1.02% of VDD (7.1 mV) and 1.21% of
+VSS (8.5 mV). Note that the tile's drop was taken at its directed run's
 10.53 mW. Scaled to the workload's 14.56 mW it would be about 0.38% on VDD
-and 0.32% on VSS, still within the tile's share, and would leave about 0.13%
-of VDD (0.9 mV) and 0.20% of VSS (1.4 mV). Any drop of the NPU grid up to the
+and 0.32% on VSS, still within the tile's share, and would leave about 0.91%
+of VDD (6.4 mV) and 1.12% of VSS (7.9 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
-.. list-table:: Power at TT in steady traffic, from the workload analysis (mW)
+.. list-table:: Power at TT in steady traffic, from the workload analysis of release 1.1 (mW)
    :header-rows: 1
 
    * - level
@@ -471,9 +478,11 @@ The workload analysis (run record power-workload, section "Rerun on the
 layouts of release 1.1") annotates every net of both routed netlists from one
 pass period of the workload. It ran at commit a94a38a on the layouts of
 release 1.1, and the tiles range from 14.20 to 14.72 mW. The 14.56 mW that
-the top's sign-off gives each tile lies 0.2% above the new mean, on the safe
-side. Sign-off's figure for the top's own cells, from the whole workload run,
-is 34.0 mW.
+the top's sign-off gives each tile lies 0.2% above that mean, on the safe
+side. The analysis has not been repeated on the top of release 1.2, so the
+rows of the top and the macro above are those of the top of release 1.1.
+Sign-off's figure for the top's own cells of release 1.2, from the whole
+workload run, is 27.9 mW (34.0 mW in release 1.1).
 
 Scan
 ----
@@ -498,14 +507,14 @@ the order.
      - 15,868 of two tiles (tile chains of 1,983, 1,984, 1,983 and 1,984
        flops) and the top's share below
    * - top flops on chains 0 to 7
-     - 964, 873, 859, 859, 859, 867, 859 and 860 (7,000 in all)
-   * - chain lengths
-     - 16,832 (chain 0), 16,727 to 16,741 (chains 1 to 7)
+     - 938, 861, 859, 872, 893, 859, 859 and 859 (7,000 in all)
+   * - chain lengths, chains 0 to 7
+     - 16,806, 16,729, 16,727, 16,740, 16,761, 16,727, 16,727 and 16,727
    * - flops in all
      - 133,944
    * - polarity
-     - chains 1 to 6 invert and chains 0 and 7 do not, because the scan
-       flops drive only QN and only chains 1 to 6 have an odd length
+     - chains 0 and 3 do not invert and the other six do, because the scan
+       flops drive only QN and only chains 0 and 3 have an even length
    * - shift
      - `scan_en` high, `clk` at 10 ns, timed at SS and FF
    * - capture
@@ -516,11 +525,11 @@ so every flop shifts on every clock edge while it is high. The shift does not
 depend on `rst_n` or on any functional input, which the scan flush leaves
 unknown. A shift leaves the engine in an arbitrary state, so a reset must
 follow before functional use. In the `func` mode `scan_en` must be held low.
-The chain lengths are those that the top's placement stitched in release 1.1.
-The scan flush of the release run (run record release-1.1, with the bench of
-run record checks-scan) shifted through all eight chains of these netlists
-with those lengths and polarities and gave SCAN PASS. No test patterns have
-been generated and no fault coverage has been measured.
+The chain lengths are those that the top's placement stitched in
+release-1.2. The scan flush (the bench of run record checks-scan) shifted
+through all eight chains of the release-1.2 netlists with those lengths and
+polarities and gave SCAN PASS. No test patterns have been generated and no
+fault coverage has been measured.
 
 Status
 ------
@@ -535,38 +544,41 @@ Status
      - SIGNOFF PASS, 28 checks pass
      - release-1.1
    * - `sanderling_attn`
-     - SIGNOFF PASS, 30 checks pass
-     - release-1.1
+     - SIGNOFF PASS, 29 checks pass (run without ``--release``)
+     - release-1.2
    * - static IR drop of both levels
-     - passes, VDD 2.77% and VSS 2.71% against 3%
-     - release-1.1
+     - passes, VDD 1.98% and VSS 1.79% against 3%
+     - release-1.2, release-1.1
    * - flat timing across the levels
      - passes in both modes at SS and FF, every net annotated, least hold
-       +37.0 ps at FF and least setup +152.1 ps at SS across a tile's edge
-     - release-1.1
+       +33.9 ps at FF and least setup +140.8 ps at SS across a tile's edge
+     - release-1.2
    * - top's views against each other and the frozen die
-     - passes on the release 1.1 views (LEF against GDS, ports of the LEF and
+     - passes on the release 1.2 views (LEF against GDS, ports of the LEF and
        the Liberty models, and the tables of this chapter)
-     - release-1.1
+     - release-1.2
    * - scan flush of both levels
-     - passes on all chains of the release 1.1 netlists
-     - release-1.1
+     - passes on all chains of the release 1.2 netlists
+     - release-1.2
    * - top's Liberty models against flat timing
-     - passes at SS and FF, within 1 ps on every port group but `scan_en`
-       (up to 3.9 ps), against a tolerance of 10 ps
+     - not yet measured on release 1.2. The models of release 1.1 passed at
+       SS and FF, within 1 ps on every port group but `scan_en` (up to
+       3.9 ps), against a tolerance of 10 ps
      - release-1.1, checks-views-timing
    * - tile's port budgets
-     - passes, the top keeps every budget at the tile's pins at SS
-       (broadcast 600.1 ps against 650 ps)
+     - not yet measured on release 1.2. The top of release 1.1 kept every
+       budget at the tile's pins at SS (broadcast 600.1 ps against 650 ps)
      - release-1.1, checks-views-timing
    * - crosstalk on the top's buses
-     - not analyzed by sign-off. The longest run of a bus wire beside
-       another net is 88.4 um on M6, and the router's estimate gives setup
-       -196.3 ps at SS (570 endpoints below 0) and hold +1.7 ps at FF
-     - bus-crosstalk
+     - not analyzed by sign-off. The longest run of one bus net beside
+       another net is 94.1 um on M6, and 52.2% of the bus wire has a
+       neighbour one track away. The layout tool's estimate of switching
+       neighbours, which is not a sign-off figure, gives setup -156.6 ps at
+       SS (127 endpoints below 0) and hold +4.1 ps at FF
+     - release-1.2, with the checks of bus-crosstalk
    * - cell count
-     - open, 464,736 cells routed against about 430,000
-     - top-eco, tile-budgets
+     - open, 456,440 cells routed against about 430,000 (top 28,136)
+     - top-repeaters, tile-budgets
    * - reset reach and mutant survivors
      - open, 16 of 32 removed resets show at no port, and mutants survive
        the benches in three rows of the pending list
@@ -574,10 +586,9 @@ Status
        ``mutant-tile-valid-resets``)
      - checks-reset, bench-mutants
 
-In the release run, one ``make signoff`` from a clean checkout of commit
-a94a38a, both levels gave SIGNOFF PASS and every check of the project's own
-``make signoff-checks`` passed. The items marked open above stand in
-``signoff/pending`` with their figures, as the README lists them. Neither
-the Liberty models nor sign-off count crosstalk. The crosstalk row was
-measured on the release 1.1 layout by the checks of run record
-bus-crosstalk.
+The tile is that of release 1.1, whose release run signed off both levels
+from a clean checkout of commit a94a38a. The items marked open above stand
+in ``signoff/pending`` with their figures, as the README lists them.
+Neither the Liberty models nor sign-off count crosstalk. The crosstalk row
+was measured on the release 1.2 layout by the checks of run record
+bus-crosstalk (``make bus-coupling`` and ``make bus-crosstalk``).
