@@ -561,14 +561,14 @@ Status
      - passes on all chains of the release 1.2 netlists
      - release-1.2
    * - top's Liberty models against flat timing
-     - not yet measured on release 1.2. The models of release 1.1 passed at
-       SS and FF, within 1 ps on every port group but `scan_en` (up to
-       3.9 ps), against a tolerance of 10 ps
-     - release-1.1, checks-views-timing
+     - passes at SS and FF, within 1.4 ps on every port group (`seq_busy`
+       setup at SS), against a tolerance of 10 ps
+     - release-1.2, checks-views-timing
    * - tile's port budgets
-     - not yet measured on release 1.2. The top of release 1.1 kept every
-       budget at the tile's pins at SS (broadcast 600.1 ps against 650 ps)
-     - release-1.1, checks-views-timing
+     - passes, the top keeps every budget at the tile's pins at SS, the
+       unload most narrowly (548.1 ps against 550 ps, at `ul_data` of tile
+       10), and the broadcast 431.6 ps against 650 ps
+     - release-1.2, checks-views-timing
    * - crosstalk on the top's buses
      - not analyzed by sign-off. The longest run of one bus net beside
        another net is 94.1 um on M6, and 52.2% of the bus wire has a
