@@ -301,8 +301,10 @@ foreach {delay check judged} [list max setup [expr {$env(CORNER) eq "ss"}] min h
 }
 
 # every path, for comparison with each level's own timing
-note [format "setup all paths: worst slack %.1f ps" [lindex [worst_path max] 0]]
-note [format "hold all paths: worst slack %.1f ps" [lindex [worst_path min] 0]]
+foreach {delay check} {max setup min hold} {
+    lassign [worst_path $delay] slack from to
+    note [format "%s all paths: worst slack %.1f ps, from %s to %s" $check $slack $from $to]
+}
 note "hold buffers (instances named hold<N>): $top_hold_buffers in the top, $tile_hold_buffers in the tiles"
 note "flat timing $env(MODE) $env(CORNER): [expr {$misses ? "$misses misses" : "pass"}]"
 close $report

@@ -221,48 +221,51 @@ the east half, which was not traced. Hold holds with coupling at both corners, w
 Layout with planned repeaters
 -----------------------------
 
-The routed top of commit c417467, with a BUFx4 in every channel that a bus
-passes (run record top-repeaters), was measured with ``make bus-coupling
-bus-crosstalk THREADS=4`` on the working build.
+The routed top of commit 8f68e55, with a repeater in every channel that a
+bus passes (run record top-repeaters), was measured with the same two
+checks at 2 threads on copies of its route.def and route.odb, checked by
+md5 against the working build.
 
 ::
 
-   longest coupled run: 87.7 um on M6, net _02213_ (bit of _02213_, over tiles, no tile pin) beside net _02201_,
-       y = 36.432 um, from 1000.9 to 1088.6 um
-   bus wire beside another net: 505376 um of 995031 um of straight wire (50.8%)
+   longest coupled run: 94.1 um on M6, net _12431_ (bit of _03887_, over tiles, no tile pin) beside net _06954_,
+       y = 84.240 um, from 735.4 to 829.5 um
+   bus wire beside another net: 523675 um of 1003884 um of straight wire (52.2%)
 
-.. list-table:: Worst slack (ps) and endpoints below 0, the router's estimate, layout of c417467
+.. list-table:: Worst slack (ps) and endpoints below 0, the router's estimate, layout of 8f68e55
    :header-rows: 1
 
    * - check
      - without coupling
      - with coupling
    * - setup at SS, bus paths
-     - +46.7, 0
-     - -146.1, 123
+     - +31.7, 0
+     - -156.6, 86
    * - setup at SS, all paths
-     - +30.0, 0
-     - -146.1, 149
+     - +31.7, 0
+     - -156.6, 127
    * - hold at FF, bus paths
-     - +11.0, 0
-     - +7.3, 0
+     - +13.5, 0
+     - +4.1, 0
    * - hold at FF, all paths
-     - +10.0, 0
-     - -4.9, 1
+     - +10.1, 0
+     - +4.1, 0
    * - hold at SS, bus paths
-     - +31.9, 0
-     - +22.1, 0
+     - +27.3, 0
+     - +17.7, 0
    * - hold at SS, all paths
-     - +23.4, 0
-     - -17.5, 1
+     - +23.7, 0
+     - +12.7, 0
 
-The longest run on one net is now bounded by the channel pitch, 85.6 um
-between repeaters, and most of the longest runs lie between two repeaters'
-outputs. A bit's wire still has a neighbour one track away for hundreds of
-um along its chain. The estimate's setup ends below 0 fell from 570 to 149,
-most of them from the tiles' `ul_data` into the near stages (72) and on the
-returns into the centre (31). Its worst setup path is the scan input's first
-hop, and two hold ends below 0 appear with coupling that are not bus paths.
+A net's longest run stays near the channel pitch, 85.6 um between
+repeaters. The longest, 94.1 um, is the first segment of an east source bus
+bit, from its driver just inside the centre to the repeater in tile 9's
+channel.
+Along a whole bit the wire still has a neighbour one track away for
+hundreds of um. The estimate's setup ends below 0 fell from 570 to 127,
+most of them on the returns from the halfway stages into the centre (52)
+and from the tiles' `ul_data` into the near stages (16). Its worst path is
+the scan input's first hop.
 
 Inputs that fail
 ----------------
