@@ -450,7 +450,7 @@ and 0.32% on VSS, still within the tile's share, and would leave about 0.91%
 of VDD (6.4 mV) and 1.12% of VSS (7.9 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
-.. list-table:: Power at TT in steady traffic, from the workload analysis of release 1.1 (mW)
+.. list-table:: Power at TT in steady traffic, from the workload analysis of the release 1.2 layout (mW)
    :header-rows: 1
 
    * - level
@@ -462,27 +462,25 @@ straps adds to these figures and must come from the NPU's own budget.
      - 8.62
      - 5.86
      - 0.04
-     - 14.52
+     - 14.53
    * - top cells and wires
-     - 16.70
-     - 17.65
-     - 0.06
-     - 34.42
+     - 13.36
+     - 14.77
+     - 0.04
+     - 28.18
    * - macro
-     - 154.69
-     - 111.39
-     - 0.73
-     - 266.81
+     - 151.35
+     - 108.52
+     - 0.71
+     - 260.57
 
-The workload analysis (run record power-workload, section "Rerun on the
-layouts of release 1.1") annotates every net of both routed netlists from one
-pass period of the workload. It ran at commit a94a38a on the layouts of
-release 1.1, and the tiles range from 14.20 to 14.72 mW. The 14.56 mW that
-the top's sign-off gives each tile lies 0.2% above that mean, on the safe
-side. The analysis has not been repeated on the top of release 1.2, so the
-rows of the top and the macro above are those of the top of release 1.1.
-Sign-off's figure for the top's own cells of release 1.2, from the whole
-workload run, is 27.9 mW (34.0 mW in release 1.1).
+The workload analysis (``make power-workload``) annotates every net of both
+routed netlists from one pass period of the workload. It ran on the working
+build of commit 8f68e55, whose top is that of the release run (run record
+release-1.2), and the tiles range from 14.20 to 14.72 mW. Of the top's
+28.18 mW, the planned repeaters draw 8.13 mW and other buffers 4.14 mW. The
+14.56 mW that the top's sign-off gives each tile lies 0.2% above the tiles'
+mean, on the safe side.
 
 Scan
 ----

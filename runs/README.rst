@@ -288,6 +288,16 @@ dash means that the stage did not reach the figure.
      - 646 (estimate)
      - 0
      - 4,388.6
+   * - :doc:`release-1.2`
+     - both levels, ``make signoff`` from a clean checkout, then --release
+     - a06bf77
+     - SIGNOFF PASS at both levels, every own script passing
+     - tile +28.9, top +19.4
+     - 0
+     - tile +8.5, top +9.4
+     - -
+     - 0
+     - tile 4,883.6, top 4,388.6
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

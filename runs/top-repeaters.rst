@@ -307,6 +307,13 @@ The layout tool's cure stays off from placement on. With the buses repeated,
 its buffers only doubled the repeaters (try 1), and sign-off times no
 crosstalk, whose estimate on this layout is in run record bus-crosstalk.
 
+Two small scripts came with the plan. flow/top/repeater_spacing.py prints the
+derivation of the floorplan chapter and stopped with an error on a Liberty
+file that does not exist. checks/channel_power.py sums sign-off's instance
+powers by channel; in its first form it read the escaped names of sign-off's
+list as they stand, found no power for 7,047 placed cells and stopped with
+status 1, as it must on a cell without power.
+
 Not met or not run
 ------------------
 
