@@ -267,6 +267,320 @@ most of them on the returns from the halfway stages into the centre (52)
 and from the tiles' `ul_data` into the near stages (16). Its worst path is
 the scan input's first hop.
 
+Release 1.2 layout, both modes and the tile
+-------------------------------------------
+
+The check now reads one level in one mode a session. ``LEVEL=top`` times the
+routed top with the tile's timing views, ``LEVEL=tile`` the routed tile alone
+on all its paths, and ``MODE=shift`` takes the shift constraints and lifts the
+case analysis on `scan_en` as flat timing does. ``make bus-crosstalk`` keeps
+its old reading (top, func) by default, and ``make bus-crosstalk-all`` makes
+all four readings, each in a folder of its own under ``CROSSTALK_DIR``. An
+endpoint counts as timed when the timer returns a path end for it with no
+bound on slack (one path an endpoint). A reading stops with an error when
+nothing is timed.
+
+The layout is that of release 1.2 (commit a06bf77), from the build of the
+release run: the top's route.odb and repeaters.tsv, the tile's
+final/attn_tile.odb and the tile's timing views of the hand-off, copied out
+and read at 4 threads, two readings at a time::
+
+   make -j2 bus-crosstalk-all CROSSTALK_DATABASE=COPY/top/route.odb \
+       CROSSTALK_TILE_DATABASE=COPY/tile/attn_tile.odb TILE_VIEWS=COPY/views \
+       CROSSTALK_DIR=COPY/release-1.2 THREADS=4
+
+The four readings took 17 s together.
+
+.. list-table:: Worst slack (ps), endpoints below 0 and endpoints timed, layout of release 1.2
+   :header-rows: 1
+
+   * - reading
+     - check
+     - without coupling
+     - with coupling
+   * - top, func
+     - setup at SS
+     - +31.7, 0 of 18,254
+     - -156.6, 127 of 18,254
+   * - top, func
+     - hold at FF
+     - +10.1, 0 of 18,254
+     - +4.1, 0 of 18,254
+   * - top, func
+     - hold at SS
+     - +23.7, 0 of 18,254
+     - +12.7, 0 of 18,254
+   * - top, shift
+     - setup at SS
+     - +4,633.9, 0 of 25,286
+     - +4,454.3, 0 of 25,286
+   * - top, shift
+     - hold at FF
+     - -0.8, 2 of 25,286
+     - -10.6, 8 of 25,286
+   * - top, shift
+     - hold at SS
+     - +11.3, 0 of 25,286
+     - -8.6, 8 of 25,286
+   * - tile, func
+     - setup at SS
+     - +35.6, 0 of 16,046
+     - -70.4, 335 of 16,046
+   * - tile, func
+     - hold at FF
+     - +8.8, 0 of 16,046
+     - -13.0, 31 of 16,046
+   * - tile, func
+     - hold at SS
+     - +27.7, 0 of 16,046
+     - -18.5, 14 of 16,046
+   * - tile, shift
+     - setup at SS
+     - +7,112.1, 0 of 24,026
+     - +7,049.8, 0 of 24,026
+   * - tile, shift
+     - hold at FF
+     - +8.8, 0 of 24,026
+     - -13.0, 31 of 24,026
+   * - tile, shift
+     - hold at SS
+     - +27.7, 0 of 24,026
+     - -18.5, 14 of 24,026
+
+On the bus paths of the top alone (7,509 ends timed in func, 14,541 in shift)
+the func readings are those of the layout of 8f68e55 above. The top's figures
+without coupling are those of the release's own timing (setup +31.7 ps, hold
++10.1 ps at FF). The tile's worst setup with coupling is an `ul_data` output
+(-70.4 ps), and its hold with coupling goes below 0 from the `bc_` inputs
+into the value and key registers. The shift mode keeps thousands of ps of
+setup. Its hold at FF is below 0 even without coupling, from the `scan_en`
+port into the scan enable of the west strip's reset register, because the
+lifted case analysis makes `scan_en` a data input with a minimum delay of 0.
+Flat timing of the release gives -10.5 ps for its worst hold path in shift at
+FF, which also runs from the `scan_en` port into a scan enable.
+
+Bus classes
+~~~~~~~~~~~
+
+A path takes the class of the first planned repeater that it passes, by the
+repeater's name in repeaters.tsv, whose class `other` is the reset and
+sequencer buses of the west strip. Every repeater of the list is found in the
+database, or the check stops. A path without a repeater is classed by its
+start and end: scan when it starts at `scan_in` or `scan_en`, ends at
+`scan_out` or a tile's scan pin, or ends at a scan input (SI, SE) of a flop,
+reset and sequencer when it starts or ends in the west strip, at `rst_n` or
+at a sequencer port, merge from a tile's `ul_` pin, far into a tile's `bc_`
+pin from a halfway stage and near from anywhere else, return from a halfway
+stage into the centre, source from the centre's source registers into a
+halfway stage, and other for the rest. Each endpoint counts once, by its
+worst path.
+
+.. list-table:: Top, func, by class: worst slack (ps) and endpoints below 0
+   :header-rows: 1
+
+   * - class
+     - ends timed (setup)
+     - setup at SS, without
+     - setup at SS, with
+     - hold at FF, without
+     - hold at FF, with
+   * - source
+     - 517
+     - +308.0, 0
+     - +40.0, 0
+     - +97.3, 0
+     - +47.7, 0
+   * - far
+     - 2,006
+     - +332.4, 0
+     - +119.8, 0
+     - +64.8, 0
+     - +55.8, 0
+   * - near
+     - 2,006
+     - +286.0, 0
+     - -2.6, 1
+     - +68.1, 0
+     - +49.4, 0
+   * - merge
+     - 512
+     - +140.1, 0
+     - -109.7, 19
+     - +33.8, 0
+     - +28.6, 0
+   * - return
+     - 129
+     - +199.9, 0
+     - -128.1, 52
+     - +115.6, 0
+     - +56.1, 0
+   * - reset and sequencer
+     - 17
+     - +72.7, 0
+     - +28.0, 0
+     - +24.9, 0
+     - +22.8, 0
+   * - scan
+     - 7,088
+     - +31.7, 0
+     - -156.6, 15
+     - +10.1, 0
+     - +4.1, 0
+   * - other
+     - 5,979
+     - +34.5, 0
+     - -52.9, 40
+     - +10.7, 0
+     - +5.7, 0
+
+In shift every class keeps at least 4,454 ps of setup, and the only ends
+below 0 are the 2 and 8 hold ends of `scan_en` named above, in the class
+scan. The report of each reading holds the hold at SS by class as well.
+
+The worst setup path of each class with coupling, at SS in func, is slowed at
+every stage. The first row of each path is its launch (clock and clock to
+output), and the last row its wire into the endpoint:
+
+.. list-table:: Worst setup path of each class, stage delays in ps without and with coupling
+   :header-rows: 1
+
+   * - class
+     - path
+     - slack without, with
+     - stages and their change
+   * - source
+     - `u_east_source.bc_usel[7]` to `u_east_stage.bc_usel[3]`
+     - +361.1, +40.0
+     - launch +144.6, repeaters 99.3 to 155.3, 83.6 to 134.8 and 79.5 to
+       113.8, last gate +17.5, wire into D +28.4
+   * - far
+     - `u_west_stage` `bc_usel[0]` to tile 0 `bc_usel`
+     - +352.5, +119.8
+     - launch +35.2, inverter 69.4 to 164.7, repeaters +52.5 and +19.5, wire
+       into the tile +30.1
+   * - near
+     - `u_west_near.bc_key[48]` to tile 4 `bc_key[48]`
+     - +286.0, -2.6
+     - launch +88.9, inverter 87.0 to 169.1, repeaters +44.5 and +40.1, wire
+       into the tile +32.8
+   * - merge
+     - tile 9 `ul_data[118]` to `u_east_near.return_data[118]`
+     - +195.2, -109.7
+     - tile output +141.8, four repair cells +27.8, +63.7, +36.3, +0.7, wire
+       into D +34.5
+   * - return
+     - `u_east_stage.return_data[123]` to `u_unload.merged[123]`
+     - +199.9, -128.1
+     - launch +83.3, three repeaters +32.7, +46.8, +45.9, five repair cells
+       +31.9, +15.1, +27.9, +20.7, -0.4, wire into D +34.5
+   * - reset and sequencer
+     - `u_west_strip.rst_stage1_n` to `u_centre.rst_stage2_n`
+     - +254.0, +28.0
+     - launch +31.4, first gates +0.3 and +3.5, seven repeaters +8.8 to
+       +40.3 each, wire into D +40.1
+   * - scan
+     - `scan_in[6]` to `u_value_delay.data_stage[13][3]` SI
+     - +31.7, -156.6
+     - input buffer +0.5, twelve repair buffers +4.1 to +22.2 each, wire into
+       SI +39.5
+   * - other
+     - `u_stream_input.skid_valid` to `head_key[50]`
+     - +99.4 (to that end), -52.9
+     - the worst path without coupling comes from `kv_key[50]`, the common
+       stages change by -9.2 to +7.5, the wire into D +39.3
+
+The whole tables are in each reading's bus_crosstalk.classes.rpt. Both the
+launch of a repeated bus, a register driving a long first segment, and the
+last wire into the endpoint take a large share. Only a few stages are faster
+with coupling, by at most 9.2 ps (the last gate of the return path and three
+stages of the `other` path).
+
+Tile port budgets in the top's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the func reading of the top each tile port is measured as the tile budget
+cross-check measures it in flat timing, from the tile's mean clock arrival at
+SS, and compared with the tile's own constraints. The top sees the tile by
+its view, so the mean clock arrival is taken as the arrival at the tile's
+clock pin, midway between early and late, plus the midpoint of the view's
+shortest and longest clock tree paths at the pin's slew. That gives 580.5 to
+613.3 ps over the 16 tiles, with coupling as without, against 575.6 to
+608.4 ps from the tiles' registers in flat timing. An input is read at the
+tile pin, where flat timing reads the port buffer inside.
+
+.. list-table:: Top's share of the tile port groups at SS (ps), layout of release 1.2
+   :header-rows: 1
+
+   * - group
+     - budget
+     - flat timing
+     - top's own timing, without coupling
+     - difference
+     - with coupling
+   * - `bc_*`, `rst_n`
+     - 650
+     - 431.6
+     - 426.5
+     - -5.1
+     - 711.7 (tile 4 `bc_key[48]`)
+   * - `ul_*`
+     - 550
+     - 548.1
+     - 552.9
+     - +4.8
+     - 758.5 (tile 10 `ul_data[123]`)
+   * - `scan_in*`
+     - 700
+     - 675.9
+     - 679.1
+     - +3.2
+     - 805.4 (tile 10 `scan_in[0]`)
+   * - `scan_out*`
+     - 600
+     - 550.6
+     - 556.0
+     - +5.4
+     - 601.1 (tile 11 `scan_out[3]`)
+
+Without coupling the figures lie within 5.4 ps of flat timing (report
+checks/routed/views_timing/tile_budgets_ss.rpt of the release build), and
+the worst pin of each group is the same. Most of the difference is the 4.9 ps
+by which the view's midpoint of the clock tree paths lies above the mean of
+the registers. It moves an input's share down and an output's up, and it
+takes `ul_*` over its budget at 552.9 ps, where flat timing gives 548.1 ps,
+so the comparison prints a miss that flat timing does not have. With
+coupling every group but `scan_en` (held constant in func) is over its
+budget, `bc_` by 61.7 ps, `ul_` by 208.5 ps, `scan_in` by 105.4 ps and
+`scan_out` by 1.1 ps. The estimate's share of the top therefore uses up the
+margin of every group, and the `ul_` group most. The budgets are not read in
+shift, where the tile's constraints give every port 2,500 ps.
+
+Inputs that fail, new readings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - message
+   * - the placed tile database (``LEVEL=tile``)
+     - ``26864 signal nets have no wire ... is not a routed layout``, make
+       exit status 2
+   * - the routed tile with constraints that create no clock
+     - ``nothing timed: no max path at ss on the all paths of ... in func``,
+       exit status 1 from the router's session
+
+Not run in this part
+~~~~~~~~~~~~~~~~~~~~
+
+``make bus-coupling`` was not run again on this layout. The tile's readings
+time the tile alone with its own port delays, not the tiles inside the top,
+and flat timing with coupling was not tried, since the router's timer finds
+no tile instance for the tiles' parasitics (tools/README.rst). The class of
+a path is that of its worst path to its endpoint, so an end with both a bus
+path and a short path counts once. The tile budgets were compared in func
+only, and at SS only. No fix was tried.
+
 Inputs that fail
 ----------------
 
