@@ -54,3 +54,30 @@ bus-coupling: $(COUPLING_DEF) checks/bus_coupling.py
 	@mkdir -p $(CROSSTALK_DIR)
 	$(PYTHON_EXE) checks/bus_coupling.py --def $(COUPLING_DEF) $(foreach lef,$(KIT_LEFS) $(TILE_LEF),--lef $(lef)) \
 	    --bus-length $(BUS_LENGTH) --report $(CROSSTALK_DIR)/bus_coupling.rpt
+
+# M6 tracks across the core at the middle of every tile, and a picture of the
+# bus tracks at the busiest cut. DEF and OUT name another layout and picture.
+DEF           ?= $(COUPLING_DEF)
+OUT           ?= $(CROSSTALK_DIR)/track_picture.png
+TRACK_LAYER   ?= M6
+TRACK_WIDTH   ?= 60
+track_budget   = $(PYTHON_EXE) checks/track_budget.py --def $(DEF) $(foreach lef,$(KIT_LEFS) $(TILE_LEF),--lef $(lef)) \
+    --bus-length $(BUS_LENGTH) --layer $(TRACK_LAYER) $(if $(TRACK_X),--x $(TRACK_X))
+
+.PHONY: track-budget track-picture
+
+track-budget: $(DEF) checks/track_budget.py
+	@mkdir -p $(CROSSTALK_DIR)
+	$(track_budget) --report $(CROSSTALK_DIR)/track_budget.rpt
+
+# The cut is read back from the budget of the same layout, so that the
+# picture never shows another cut than its report.
+track-picture: $(DEF) checks/track_budget.py checks/track_picture.tcl
+	@mkdir -p $(dir $(OUT))
+	$(track_budget) --report $(basename $(OUT)).rpt --classes $(basename $(OUT)).tsv > /dev/null
+	cut=$$(sed -n 's/^.*cut at x = \([0-9.]*\) um.*$$/\1/p' $(basename $(OUT)).rpt); test -n "$$cut" || exit 1; \
+	QT_QPA_PLATFORM=offscreen DEF=$(DEF) OUT=$(OUT) CLASSES=$(basename $(OUT)).tsv CUT=$$cut LAYER=$(TRACK_LAYER) \
+	    WIDTH=$(TRACK_WIDTH) RESOLUTION=0.016 TILE_LEF=$(TILE_LEF) KIT_LEFS="$(KIT_LEFS)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/track_picture.tcl > $(basename $(OUT)).log 2>&1 \
+	    || { tail -5 $(basename $(OUT)).log; exit 1; }
+	@echo "$(OUT) $(basename $(OUT))_detail.png"
