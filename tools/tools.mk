@@ -22,10 +22,15 @@ sim_activity = { $(call sim_run_timed,$(1),$(2),$(3),--activity $(5) --activity-
 # PNR_HOOK holds the tool's own settings that a layout stage sources
 # PNR_VIEWS_HOOK holds its timer settings for writing the timing views
 # XTALK_HOOK holds its timer settings for the estimate of crosstalk
+# XTALK_REPAIR_HOOK has the ECO's repairs aim at that estimate, and
+# XTALK_OFF_HOOK ends it before a database is saved
 PNR_HOOK = tools/pnr_hook.tcl
 PNR_VIEWS_HOOK = tools/views_hook.tcl
 XTALK_HOOK = tools/xtalk_hook.tcl
+XTALK_REPAIR_HOOK = tools/xtalk_repair.tcl
+XTALK_OFF_HOOK = tools/xtalk_off.tcl
 pnr_run = PNR_HOOK=$(PNR_HOOK) PNR_VIEWS_HOOK=$(PNR_VIEWS_HOOK) XTALK_HOOK=$(XTALK_HOOK) \
+    XTALK_REPAIR_HOOK=$(XTALK_REPAIR_HOOK) XTALK_OFF_HOOK=$(XTALK_OFF_HOOK) \
     $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 
 # synthesize: $(call synth_run,TOP,SDC,OUTDIR,FILES,BLACKBOXES,PARAMETERS)
