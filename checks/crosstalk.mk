@@ -1,4 +1,4 @@
-.PHONY: bus-crosstalk bus-crosstalk-all bus-coupling
+.PHONY: bus-crosstalk bus-crosstalk-all bus-coupling xtalk-term
 
 # crosstalk, which sign-off does not time: the router's timer with and without
 # its estimate of switching neighbours, on one level in one mode, and the
@@ -81,3 +81,15 @@ track-picture: $(DEF) checks/track_budget.py checks/track_picture.tcl
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/track_picture.tcl > $(basename $(OUT)).log 2>&1 \
 	    || { tail -5 $(basename $(OUT)).log; exit 1; }
 	@echo "$(OUT) $(basename $(OUT))_detail.png"
+
+# what the estimate's coupling term reads, on the worst setup path of a routed
+# top: the nets that the extractor couples to it held still, then every other
+# launch, and the planned repeaters of the worst return path sized up
+XTALK_TERM_TRY ?= BUFx8_ASAP7_75t_L
+xtalk-term: $(CROSSTALK_DATABASE) checks/xtalk_term.tcl $(XTALK_HOOK) $(XTALK_OFF_HOOK)
+	@mkdir -p $(CROSSTALK_DIR)
+	DATABASE=$(CROSSTALK_DATABASE) REPEATER_TRY=$(XTALK_TERM_TRY) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) \
+	    TILE_LIB_FF=$(TILE_LIB_FF) RESULTS=$(CROSSTALK_DIR) REPORT=$(CROSSTALK_DIR)/xtalk_term.rpt \
+	    $(call pnr_run,checks/xtalk_term.tcl,$(CROSSTALK_DIR)/xtalk_term.log) \
+	    || { tail -5 $(CROSSTALK_DIR)/xtalk_term.log; exit 1; }
+	cat $(CROSSTALK_DIR)/xtalk_term.rpt

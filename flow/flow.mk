@@ -52,11 +52,16 @@ HOLD_MARGIN   ?= 8
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_GIVE_UP    ?= 40
 
+# ECO repairs aimed at the router's estimate of crosstalk (floorplan chapter,
+# Crosstalk); 0 repairs as sign-off times
+XTALK_REPAIR ?= 1
+
 export TILES UTILIZATION DIE_ASPECT CHANNEL CENTRE_WIDTH WEST_WIDTH TOP_MARGIN \
        TILE_OUTLINE STRAP_PITCH TAP_DISTANCE PLACE_DENSITY PLACE_SEED \
        CTS_BUFFERS CTS_MAX_SLEW CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
-       ROUTE_ADJUSTMENT ROUTE_GIVE_UP
+       ROUTE_ADJUSTMENT ROUTE_GIVE_UP XTALK_REPAIR
 
+xtalk_repair_files = $(if $(filter 1,$(XTALK_REPAIR)),$(XTALK_REPAIR_HOOK) $(XTALK_HOOK) $(XTALK_OFF_HOOK))
 kit_settings       = $(VT_TAGS) $(KIT_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 floorplan_settings = $(kit_settings) $(TILES) $(UTILIZATION) $(DIE_ASPECT) $(CHANNEL) $(CENTRE_WIDTH) \
                      $(WEST_WIDTH) $(TOP_MARGIN) $(TILE_OUTLINE) $(TAP_DISTANCE)
@@ -151,8 +156,9 @@ $(TILE_DIR)/cts.key: $(TILE_DIR)/place.odb $(TILE_DIR)/columns.tsv constraints/a
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.key
 	$(call tile_stage,cts)
 
-$(TILE_DIR)/grt.key: $(TILE_DIR)/cts.odb constraints/attn_tile.func.sdc flow/tile/kit.tcl flow/tile/grt.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^),$(route_settings))
+$(TILE_DIR)/grt.key: $(TILE_DIR)/cts.odb constraints/attn_tile.func.sdc flow/tile/kit.tcl flow/tile/grt.tcl \
+                     $(xtalk_repair_files) FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^),$(route_settings) $(XTALK_REPAIR))
 
 $(TILE_DIR)/grt.odb: $(TILE_DIR)/grt.key
 	$(call tile_stage,grt)
@@ -165,8 +171,8 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
 	$(call tile_stage,route)
 
 $(TILE_DIR)/eco.key: $(TILE_DIR)/route.odb $(TILE_DIR)/columns.tsv constraints/attn_tile.func.sdc \
-                     flow/tile/kit.tcl flow/tile/eco.tcl checks/tile_columns.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^),$(route_settings))
+                     flow/tile/kit.tcl flow/tile/eco.tcl checks/tile_columns.tcl $(xtalk_repair_files) FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^),$(route_settings) $(XTALK_REPAIR))
 
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.key
 	$(call tile_stage,eco)

@@ -152,8 +152,8 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.key
 grt-top: $(TOP_DIR)/grt.odb
 
 $(TOP_DIR)/grt.key: $(TOP_DIR)/cts.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl $(PNR_HOOK) \
-                    flow/top/grt.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(cts_settings))
+                    flow/top/grt.tcl $(xtalk_repair_files) FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(cts_settings) $(XTALK_REPAIR))
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.key
 	$(call top_stage,grt)
@@ -169,8 +169,8 @@ $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.key
 
 # the routed top after its ECO, the database that later steps read
 $(TOP_DIR)/route.key: $(TOP_DIR)/detail_route.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
-                      flow/top/eco.tcl FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+                      flow/top/eco.tcl $(xtalk_repair_files) FORCE
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(XTALK_REPAIR))
 
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.key
 	$(call top_stage,eco)

@@ -38,10 +38,23 @@ flush $report
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} -digits 1 > $results/eco.before.setup.rpt
 report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 > $results/eco.before.hold.rpt
 
+# The repairs aim at the router's estimate of switching neighbours, which
+# sign-off does not time (floorplan chapter, Crosstalk).
+if {$env(XTALK_REPAIR)} {
+    source $env(XTALK_REPAIR_HOOK)
+    lassign [misses $results/eco.before.electrical.rpt] setup hold electrical
+    puts $report [format "routed, with the estimate of crosstalk: setup worst slack %.1f ps at ss, hold %.1f ps" \
+        $setup $hold]
+    flush $report
+}
+
 # The ECO runs wherever the routed tile misses the margins that the
 # repairs aim at, since flat timing of the top reads hold inside a tile a few
 # ps worse than the tile alone.
 if {$setup >= $env(SETUP_MARGIN) && $hold >= $env(HOLD_MARGIN) && $electrical == 0} {
+    if {$env(XTALK_REPAIR)} {
+        source $env(XTALK_OFF_HOOK)
+    }
     puts $report "nothing to repair"
     close $report
 } else {
@@ -56,6 +69,13 @@ if {$setup >= $env(SETUP_MARGIN) && $hold >= $env(HOLD_MARGIN) && $electrical ==
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+    # aimed at the estimate, repair leaves the paths that it cannot close,
+    # so setup is repaired once more as sign-off times it
+    if {$env(XTALK_REPAIR)} {
+        source $env(XTALK_OFF_HOOK)
+        repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+        source $env(XTALK_REPAIR_HOOK)
+    }
     # the kit's hold buffers serve hold repair alone
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $env(HOLD_MARGIN)
@@ -110,6 +130,14 @@ if {$setup >= $env(SETUP_MARGIN) && $hold >= $env(HOLD_MARGIN) && $electrical ==
     close $markers
 
     extract
+    if {$env(XTALK_REPAIR)} {
+        lassign [misses $results/eco.electrical.rpt] setup hold electrical
+        puts $report [format "after the ECO, with the estimate of crosstalk: setup worst slack %.1f ps at ss, hold %.1f ps" \
+            $setup $hold]
+        report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} -digits 1 > $results/eco.xtalk.setup.rpt
+        report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 > $results/eco.xtalk.hold.rpt
+        source $env(XTALK_OFF_HOOK)
+    }
     lassign [misses $results/eco.electrical.rpt] setup hold electrical
     puts $report [format "after the ECO: %d cells changed on %d nets, setup worst slack %.1f ps at ss, hold %.1f ps, %d electrical violations, %d router violations" \
         [llength $changed] [dict size $nets] $setup $hold $electrical $violations]

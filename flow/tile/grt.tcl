@@ -25,6 +25,12 @@ if {$setup < -$env(ROUTE_GIVE_UP)} {
     error [format "setup misses by %.1f ps at global route" [expr {-$setup}]]
 }
 
+# The repairs aim at the router's estimate of switching neighbours
+# (floorplan chapter, Crosstalk), which is judged here on the global routes.
+if {$env(XTALK_REPAIR)} {
+    source $env(XTALK_REPAIR_HOOK)
+}
+
 # repair on the global routes
 global_route -start_incremental
 repair_design
@@ -38,6 +44,13 @@ global_route -end_incremental -congestion_report_file $results/grt.congestion.rp
 check_placement
 estimate_parasitics -global_routing
 
+if {$env(XTALK_REPAIR)} {
+    puts $report [format "after repair, with the estimate of crosstalk: setup worst slack %.1f ps at ss, TNS %.1f ps, hold %.1f ps at ss, %.1f ps at ff" \
+        [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
+    report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} -digits 1 > $results/grt.xtalk.setup.rpt
+    report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -digits 1 > $results/grt.xtalk.hold.rpt
+    source $env(XTALK_OFF_HOOK)
+}
 puts $report [format "after repair: setup worst slack %.1f ps at ss, TNS %.1f ps, hold %.1f ps at ss, %.1f ps at ff" \
     [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 close $report

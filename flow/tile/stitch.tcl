@@ -148,10 +148,30 @@ proc remove_unread_logic {net} {
     }
 }
 
+# Each chain starts on the flop nearest its scan input and ends on the one
+# nearest its scan output, since the functional mode gives those ports' hops
+# 700 and 600 ps of the period. Cut from the sequence alone, three chains
+# started and ended inside the tile.
+proc nearest {flops port} {
+    set box [[$::block findBTerm $port] getBBox]
+    lindex [lsort -integer -index 0 [lmap inst $flops {
+        lassign [$inst getLocation] x y
+        list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $inst
+    }]] 0 1
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set opener($chain) [nearest $flops "scan_in\[$chain\]"]
+    set flops [lsearch -all -inline -not -exact $flops $opener($chain)]
+    set closer($chain) [nearest $flops "scan_out\[$chain\]"]
+    set flops [lsearch -all -inline -not -exact $flops $closer($chain)]
+}
+set count [llength $flops]
+
 # four chains of nearly equal length, inverting at every flop (QN only)
 for {set chain 0} {$chain < 4} {incr chain} {
     set first [expr {$chain * $count / 4}]
     set last [expr {($chain + 1) * $count / 4 - 1}]
+    set members [concat [list $opener($chain)] [lrange $flops $first $last] [list $closer($chain)]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]
@@ -159,8 +179,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
-    for {set k $first} {$k <= $last} {incr k} {
-        set inst [lindex $flops $k]
+    foreach inst $members {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
         set net [$output getNet]
@@ -177,5 +196,5 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {$constant ne "NULL"} {
         remove_unread_logic $constant
     }
-    puts "chain $chain: [expr {$last - $first + 1}] flops"
+    puts "chain $chain: [llength $members] flops"
 }

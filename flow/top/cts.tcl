@@ -4,7 +4,7 @@ read_sdc $env(SDC)
 source $env(KIT)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
 # clock tree
@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # timing repair at both corners

@@ -3,7 +3,7 @@ read_db $results/detail_route.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $env(KIT)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -41,6 +41,18 @@ puts $report [format "routed: setup worst slack %.1f ps at ss, hold %.1f ps, %d 
     $setup $hold $electrical]
 flush $report
 
+# The repairs aim at the router's estimate of switching neighbours, which
+# sign-off does not time (floorplan chapter, Crosstalk). Its early edges go by
+# each net's wire, the input's slew and the gate, so only hold buffers cure
+# hold there, and its late edges by the wire that each stage drives.
+if {$env(XTALK_REPAIR)} {
+    source $env(XTALK_REPAIR_HOOK)
+    lassign [misses $results/eco.before.electrical.rpt] setup hold electrical
+    puts $report [format "routed, with the estimate of crosstalk: setup worst slack %.1f ps at ss, hold %.1f ps" \
+        $setup $hold]
+    flush $report
+}
+
 # The last repair saw global routes, and a detailed route can be longer: a
 # hold buffer on a long scan net ended over the slew limit, which sign-off's
 # extraction puts about 5% higher still. The ECO repairs setup and hold up to
@@ -54,6 +66,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+# Aimed at the estimate, repair leaves paths that it cannot close where they
+# are, and one kv input then kept 13.8 ps at sign-off. Setup is repaired once
+# more as sign-off times it, and hold again under the estimate.
+if {$env(XTALK_REPAIR)} {
+    source $env(XTALK_OFF_HOOK)
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+    source $env(XTALK_REPAIR_HOOK)
+}
 # The kit's hold buffers serve hold repair, and the slew repair after it
 # may size them too. The ECO leaves out the weakest, HB1: sized into the
 # scan output of the west strip, 90 um from its pin, it gave 329 ps of slew
@@ -87,6 +107,9 @@ foreach inst $unlocked {
 }
 
 if {![llength $changed]} {
+    if {$env(XTALK_REPAIR)} {
+        source $env(XTALK_OFF_HOOK)
+    }
     global_route -end_incremental
     filler_placement $fillers
     global_connect
@@ -120,6 +143,12 @@ if {![llength $changed]} {
     close $markers
 
     extract
+    if {$env(XTALK_REPAIR)} {
+        lassign [misses $results/eco.electrical.rpt] setup hold electrical
+        puts $report [format "after the ECO, with the estimate of crosstalk: setup worst slack %.1f ps at ss, hold %.1f ps" \
+            $setup $hold]
+        source $env(XTALK_OFF_HOOK)
+    }
     lassign [misses $results/eco.electrical.rpt] setup hold electrical
     puts $report [format "after the ECO: %d cells changed on %d nets, setup worst slack %.1f ps at ss, hold %.1f ps, %d electrical violations, %d router violations" \
         [llength $changed] [dict size $nets] $setup $hold $electrical $violations]

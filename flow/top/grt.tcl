@@ -9,7 +9,7 @@ source $env(PNR_HOOK)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $env(KIT)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -40,6 +40,17 @@ check_placement
 estimate_parasitics -global_routing
 
 set report [open $results/grt.summary w]
+# The router's estimate of switching neighbours is read here on the global
+# routes, while the repairs aim at it only in the ECO (floorplan chapter,
+# Crosstalk). Aimed at it here, repair took 3,681 ends on estimated wires and
+# left 3,019 violations to the detailed router.
+if {$env(XTALK_REPAIR)} {
+    source $env(XTALK_HOOK)
+    puts $report [format "with the estimate of crosstalk: setup worst slack %.1f ps at ss, TNS %.1f ps, hold %.1f ps at ss, %.1f ps at ff" \
+        [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
+    report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} -digits 1 > $results/grt.xtalk.setup.rpt
+    source $env(XTALK_OFF_HOOK)
+}
 puts $report [format "setup: worst slack %.1f ps at ss, TNS %.1f ps" \
     [worst_slack -max -scene ss] [total_negative_slack -max -scene ss]]
 puts $report [format "hold: worst slack %.1f ps at ss, %.1f ps at ff" \

@@ -15,10 +15,12 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # The layout leaves scan_en free, so that the scan paths are placed, buffered
 # and later repaired for hold as well. Sign-off holds scan_en constant in each
-# mode, so the paths from the port itself are not repaired: across the die
-# they could never meet the functional period.
+# mode, so the paths from the port itself are not repaired for setup: across
+# the die they could never meet the functional period. They are repaired for
+# hold, since in shift the port's nearest flops, in the west strip, took
+# scan_en 10.5 ps too early at FF in flat timing.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # one tie cell for each tied pin, so that no constant crosses the die
 repair_tie_fanout -separation 1

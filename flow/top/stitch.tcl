@@ -69,18 +69,51 @@ for {set c 0} {$c < $chains} {incr c} {
     set back($c) {}
 }
 
-# The west strip's flops close the chains, because the scan outputs have the
-# tightest way out in the functional mode.
-set closing 0
+# Each chain starts on a flop of the west strip, beside the scan inputs, and
+# ends on the register of the west stage nearest to its scan output. The
+# ports' hops then stay short in the functional mode, where they have 500 ps
+# of the period, and the west stage, 300 um in, launches with the tiles' early
+# clock. Ending in the strip, every chain had started 690 um from its port,
+# in the centre.
+set strip_flops {}
+set west_stage {}
+foreach flop $flops {
+    set inst [lindex $flop 2]
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] eq "west_strip"} {
+        lappend strip_flops $flop
+    } elseif {$group ne "NULL" && [$group getName] eq "u_west_stage" && $inst in $stage_registers} {
+        lappend west_stage $flop
+    }
+}
+if {[llength $strip_flops] < $chains || [llength $west_stage] < $chains} {
+    error "stitch: [llength $strip_flops] west strip flops and [llength $west_stage] west stage registers for $chains chains"
+}
+proc distance {inst port} {
+    set box [[$::block findBTerm $port] getBBox]
+    lassign [$inst getLocation] x y
+    expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}
+}
+set openers {}
+set closers {}
+for {set c 0} {$c < $chains} {incr c} {
+    foreach {list port} [list strip_flops "scan_in\[$c\]" west_stage "scan_out\[$c\]"] {
+        set nearest [lindex [lsort -integer -index 0 [lmap flop [set $list] {
+            list [distance [lindex $flop 2] $port] $flop
+        }]] 0 1]
+        set $list [lsearch -all -inline -not -exact [set $list] $nearest]
+        lappend [expr {$list eq "strip_flops" ? "openers" : "closers"}] $nearest
+    }
+}
+set ends {}
+foreach flop [concat $openers $closers] {
+    dict set ends [lindex $flop 2] 1
+}
 set rest {}
 foreach flop $flops {
-    set group [[lindex $flop 2] getGroup]
-    if {$group ne "NULL" && [$group getName] eq "west_strip" && $closing < $chains} {
-        lappend closers($closing) $flop
-        incr closing
-        continue
+    if {![dict exists $ends [lindex $flop 2]]} {
+        lappend rest $flop
     }
-    lappend rest $flop
 }
 
 # The sequence is cut into blocks of about 50 flops at the ends of gates'
@@ -112,7 +145,7 @@ foreach flop $rest {
 }
 
 # A tile's chains are one element, ranked among the flops by its scan pins,
-# and the closing flop of each chain comes last.
+# with the opening flop of each chain first and the closing flop last.
 proc before {first second} {
     expr {[lindex $first 0] < [lindex $second 0] || [lindex $first 0] == [lindex $second 0] && [lindex $first 1] < [lindex $second 1]}
 }
@@ -129,9 +162,8 @@ proc tile_element {tile} {
 for {set c 0} {$c < $chains} {incr c} {
     lappend outward($c) [tile_element [lindex $tiles [expr {2 * $c}]]]
     lappend back($c) [tile_element [lindex $tiles [expr {2 * $c + 1}]]]
-    if {[info exists closers($c)]} {
-        lappend back($c) [list -1 0 [lindex $closers($c) 0 2]]
-    }
+    lappend outward($c) [list -1 0 [lindex $openers $c 2]]
+    lappend back($c) [list -1 0 [lindex $closers $c 2]]
 }
 
 # the tiles' scan inputs are tied to the ports in the netlist, and the scan
