@@ -5,8 +5,14 @@
 ACCOUNT_DIR        ?= $(BUILD)/account
 ACCOUNT_TOP_DIR    ?= $(TOP_DIR)
 ACCOUNT_TILE_DIR   ?= $(TILE_DIR)
-ACCOUNT_TOP_STAGES ?= scan $(if $(filter 1,$(TOP_REPEATERS)),repeaters) place cts grt route
+ACCOUNT_TOP_STAGES ?= scan $(if $(filter 1,$(TOP_REPEATERS)),repeaters) place cts grt detail_route route
 ACCOUNT_TILE_STAGES ?= scan place cts grt route eco
+# stages whose repairs aim at the router's estimate of crosstalk under
+# XTALK_REPAIR=1; the top's ECO writes route.odb
+ACCOUNT_TOP_CROSSTALK  ?= route
+ACCOUNT_TILE_CROSSTALK ?= grt,eco
+# the specification's size of the macro, in cells
+ACCOUNT_TARGET     ?= 430000
 ACCOUNT_TOP_SPEF   ?= $(ACCOUNT_TOP_DIR)/route.spef
 ACCOUNT_TILE_SPEF  ?= $(ACCOUNT_TILE_DIR)/final/attn_tile_ff.spef
 ACCOUNT_TILE_VIEWS ?= $(ACCOUNT_TILE_DIR)/views
@@ -14,6 +20,7 @@ ACCOUNT_TILE_VIEWS ?= $(ACCOUNT_TILE_DIR)/views
 ACCOUNT_LIMITS_DB  ?=
 
 account_last = $(lastword $(1))
+account_crosstalk = $(if $(filter 1,$(XTALK_REPAIR)),--crosstalk $(1) --crosstalk-cells $(ACCOUNT_DIR)/$(2)-crosstalk.cells)
 account_tables = $(foreach stage,$(2),$(stage)=$(ACCOUNT_DIR)/$(1)-$(stage).tsv)
 
 # $(call account_table,DATABASE,TABLE,LIBS,SDC,SPEF,LIMITS)
@@ -42,8 +49,13 @@ account:
 	    $(SLOW_LIBS) $(ACCOUNT_TILE_VIEWS)/attn_tile_ss.lib,constraints/sanderling_attn.func.sdc,,1))
 	$(PYTHON_EXE) checks/cell_account.py sanderling_attn $(ACCOUNT_TOP_DIR)/synth.v \
 	    $(call account_tables,top,$(ACCOUNT_TOP_STAGES)) \
-	    $(if $(ACCOUNT_LIMITS_DB),--limits $(ACCOUNT_DIR)/top-limits.tsv) > $(ACCOUNT_DIR)/sanderling_attn.txt
+	    $(if $(ACCOUNT_LIMITS_DB),--limits $(ACCOUNT_DIR)/top-limits.tsv) \
+	    $(call account_crosstalk,$(ACCOUNT_TOP_CROSSTALK),top) --summary $(ACCOUNT_DIR)/top.counts > $(ACCOUNT_DIR)/sanderling_attn.txt
 	@cat $(ACCOUNT_DIR)/sanderling_attn.txt
 	$(PYTHON_EXE) checks/cell_account.py attn_tile $(ACCOUNT_TILE_DIR)/synth.v \
-	    $(call account_tables,tile,$(ACCOUNT_TILE_STAGES)) > $(ACCOUNT_DIR)/attn_tile.txt
+	    $(call account_tables,tile,$(ACCOUNT_TILE_STAGES)) \
+	    $(call account_crosstalk,$(ACCOUNT_TILE_CROSSTALK),tile) --summary $(ACCOUNT_DIR)/tile.counts > $(ACCOUNT_DIR)/attn_tile.txt
 	@cat $(ACCOUNT_DIR)/attn_tile.txt
+	$(PYTHON_EXE) checks/cell_account.py --macro $(TILES) $(ACCOUNT_TARGET) $(ACCOUNT_DIR)/top.counts \
+	    $(ACCOUNT_DIR)/tile.counts > $(ACCOUNT_DIR)/macro.txt
+	@cat $(ACCOUNT_DIR)/macro.txt

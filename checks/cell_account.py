@@ -1,4 +1,6 @@
-"""usage: cell_account.py LEVEL SYNTH_NETLIST STAGE=TABLE ... [--limits TABLE]"""
+"""usage: cell_account.py LEVEL SYNTH_NETLIST STAGE=TABLE ... [--limits TABLE] [--crosstalk STAGE,...]
+                       [--crosstalk-cells FILE] [--summary FILE]
+       cell_account.py --macro TILES TARGET TOP_SUMMARY TILE_SUMMARY"""
 
 import collections
 import re
@@ -106,11 +108,100 @@ def table(title, header, rows):
     print()
 
 
+def option(arguments, name):
+    if name not in arguments:
+        return None
+    index = arguments.index(name)
+    if index + 1 >= len(arguments):
+        raise Failure(f"{name} needs a value")
+    value = arguments[index + 1]
+    del arguments[index:index + 2]
+    return value
+
+
+def read_summary(path):
+    figures = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    for line in lines:
+        key, _, value = line.partition("\t")
+        if not value.isdigit():
+            raise Failure(f"{path}: line not understood: {line[:80]}")
+        figures[key] = int(value)
+    for key in ("placed", "routed"):
+        if key not in figures:
+            raise Failure(f"{path}: no {key} count")
+    return figures
+
+
+def macro(arguments):
+    if len(arguments) != 4 or not arguments[0].isdigit() or not arguments[1].isdigit():
+        raise Failure(__doc__)
+    tiles, target = int(arguments[0]), int(arguments[1])
+    top, tile = read_summary(arguments[2]), read_summary(arguments[3])
+    rows = []
+    for key, name in (("placed", "placed"), ("routed", "routed"),
+                      ("crosstalk_added", "added by crosstalk repairs"),
+                      ("crosstalk_resized", "resized by crosstalk repairs")):
+        if key not in top and key not in tile:
+            continue
+        total = top.get(key, 0) + tiles * tile.get(key, 0)
+        against = f"{100.0 * (total - target) / target:+.1f}%" if key in ("placed", "routed") else ""
+        rows.append([name, top.get(key, 0), tile.get(key, 0), total, against])
+    table(f"cells of the macro at {tiles} tiles, against the specification's {target}",
+          ["cells", "top", "tile", "macro", "against"], rows)
+
+
+def crosstalk_account(stages, final, cure):
+    """Cells of the final stage that a stage of the cure added or resized."""
+    added = collections.defaultdict(collections.Counter)
+    resized = collections.defaultdict(collections.Counter)
+    served = collections.Counter()
+    members = set()
+    added_names = []
+    for index, (stage, data) in enumerate(stages):
+        if stage not in cure:
+            continue
+        previous = stages[index - 1][1]["cells"]
+        for name, cell in data["cells"].items():
+            if cell["kind"] == "block" or name not in final["cells"] or name in members:
+                continue
+            if name not in previous:
+                step = step_of(name, cell["kind"])
+                if step == "hold":
+                    group = "hold buffers"
+                elif cell["kind"] in ("buffer", "inverter"):
+                    group = cell["kind"] + "s"
+                else:
+                    group = "other cells"
+                added[group][stage] += 1
+                if cell["kind"] == "buffer" and step != "hold":
+                    served[final["cells"][name]["class"]] += 1
+                members.add(name)
+                added_names.append(name)
+            elif previous[name]["master"] != cell["master"]:
+                same_size = size(previous[name]["master"]) == size(cell["master"])
+                resized["threshold only" if same_size else "drive"][stage] += 1
+                members.add(name)
+    return added, resized, served, members, added_names
+
+
 def main(argv):
     if len(argv) < 4:
-        raise Failure("usage: cell_account.py LEVEL SYNTH_NETLIST STAGE=TABLE ... [--limits TABLE]")
+        raise Failure(__doc__)
+    if argv[1] == "--macro":
+        macro(argv[2:])
+        return
     level, netlist = argv[1], argv[2]
     arguments = argv[3:]
+    crosstalk_stages = option(arguments, "--crosstalk")
+    crosstalk_stages = crosstalk_stages.split(",") if crosstalk_stages else []
+    summary = option(arguments, "--summary")
+    crosstalk_cells = option(arguments, "--crosstalk-cells")
+    if crosstalk_cells and not crosstalk_stages:
+        raise Failure("--crosstalk-cells needs --crosstalk")
     limits = None
     if "--limits" in arguments:
         index = arguments.index("--limits")
@@ -129,6 +220,10 @@ def main(argv):
     synthesized = synth_cells(netlist)
     reference_name, reference = stages[0]
     final_name, final = stages[-1]
+    names = [stage for stage, _ in stages]
+    for stage in crosstalk_stages:
+        if stage not in names[1:]:
+            raise Failure(f"--crosstalk: {stage} is not a stage after {reference_name}")
 
     blocks = sum(1 for cell in reference["cells"].values() if cell["kind"] == "block")
     print(f"{level}: {synthesized} instances in the synthesized netlist, {blocks} of them hardened blocks;"
@@ -207,8 +302,12 @@ def main(argv):
     for name, cell in final["cells"].items():
         if step_of(name, cell["kind"]) == "repeater":
             planned[name.split("_")[1]] += 1
+    cure = None
+    if crosstalk_stages:
+        cure = crosstalk_account(stages, final, crosstalk_stages)
     if planned:
         beyond = collections.Counter()
+        beyond_cure = collections.Counter()
         for name, cell in final["cells"].items():
             if name in reference["cells"] or cell["kind"] != "buffer":
                 continue
@@ -216,13 +315,37 @@ def main(argv):
                 continue
             if cell["class"].endswith(" planned"):
                 beyond[cell["class"].split()[0]] += 1
+                if cure and name in cure[3]:
+                    beyond_cure[cell["class"].split()[0]] += 1
         rows = [[cls, count] for cls, count in sorted(planned.items())]
         rows.append(["all", sum(planned.values())])
         table(f"repeaters of the plan in {final_name}, by bus class", ["class", "repeaters"], rows)
-        rows = [[cls, count] for cls, count in sorted(beyond.items())]
-        rows.append(["all", sum(beyond.values())])
+        header = ["net", "buffers"] + (["of these, crosstalk repairs"] if cure else [])
+        rows = [[cls, count] + ([beyond_cure[cls]] if cure else []) for cls, count in sorted(beyond.items())]
+        rows.append(["all", sum(beyond.values())] + ([sum(beyond_cure.values())] if cure else []))
         table(f"repair buffers of {final_name} on the planned buses, beyond the plan, by the net they serve",
-              ["net", "buffers"], rows)
+              header, rows)
+
+    # repairs aimed at the crosstalk estimate, as a class of their own
+    if cure:
+        added_cure, resized_cure, served, members, added_names = cure
+        if crosstalk_cells:
+            with open(crosstalk_cells, "w") as stream:
+                stream.write("".join(name + "\n" for name in added_names))
+        rows = []
+        for label, groups in (("added", added_cure), ("resized", resized_cure)):
+            for group in sorted(groups, key=lambda g: -sum(groups[g].values())):
+                rows.append([f"{label}, {group}"] + [groups[group][stage] for stage in crosstalk_stages]
+                            + [sum(groups[group].values())])
+        rows.append(["all"] + [sum(g[stage] for groups in (added_cure, resized_cure) for g in groups.values())
+                               for stage in crosstalk_stages] + [len(members)])
+        table(f"repairs aimed at the crosstalk estimate, cells of {final_name} that "
+              f"{', '.join(crosstalk_stages)} added or resized", ["cells"] + crosstalk_stages + ["total"], rows)
+        if served:
+            rows = [[cls, count] for cls, count in sorted(served.items(), key=lambda item: -item[1])]
+            rows.append(["all", sum(served.values())])
+            table("buffers added by the repairs aimed at the crosstalk estimate, by the net they serve",
+                  ["net", "buffers"], rows)
 
     # tiles crossed by the nets of repair buffers
     crossed = collections.Counter()
@@ -288,6 +411,18 @@ def main(argv):
         rows = [[bar, library, cls, count] for (bar, library, cls), count in sorted(broken.items())]
         rows.append(["all", "", "", len(data["limits"])])
         table(f"limits broken on {stage}, placement estimates", ["limit", "library", "net", "pins"], rows)
+
+    # counts for the macro's account
+    if summary:
+        placed = dict(stages).get("place")
+        if placed is None:
+            raise Failure("--summary: no stage named place")
+        with open(summary, "w") as stream:
+            stream.write(f"placed\t{sum(1 for c in placed['cells'].values() if c['kind'] != 'block')}\n")
+            stream.write(f"routed\t{sum(1 for c in final['cells'].values() if c['kind'] != 'block')}\n")
+            if cure:
+                stream.write(f"crosstalk_added\t{sum(sum(g.values()) for g in cure[0].values())}\n")
+                stream.write(f"crosstalk_resized\t{sum(sum(g.values()) for g in cure[1].values())}\n")
 
 
 if __name__ == "__main__":

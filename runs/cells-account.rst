@@ -307,3 +307,136 @@ global-route stage and the stages before it at two threads, and the cure-off
 database was not detail-routed or extracted. The port registers' and result
 bank's clock arrivals were read on single paths. The tile's minimum input
 delay was not derived, and flat timing was not run after any change.
+
+Repairs aimed at the crosstalk estimate
+---------------------------------------
+
+On the layout of commit 17016ae the repairs of the tile's global route and
+of both levels' ECO aim at the router's estimate of crosstalk
+(`XTALK_REPAIR` = 1). Where the flow ran with that setting, the account
+counts the cells that those stages add or resize as a class of its own,
+beside the plan's repeaters. On the top that is the ECO, which writes
+route.odb from detail_route.odb, so detail_route is now one of the top's
+stages. On the tile it is the global route and the ECO. A cell counts once,
+at the first of those stages that adds or resizes it, and only if the last
+stage still holds it. The names of the added cells are written beside the
+tables (top-crosstalk.cells, tile-crosstalk.cells), so that the workload
+power can count them too, and the account ends with the macro's totals at
+`TILES` tiles against the specification's size.
+
+``make account THREADS=4`` ran on the working build of commit 17016ae,
+built at 4 threads, and on the release 1.2 build of commit a06bf77, each with
+`ACCOUNT_DIR` in a folder of its own outside the build. On release 1.2 it ran
+with `XTALK_REPAIR` = 0, which reproduced the tables of run record
+top-repeaters, and once more with 1, which counts the same stages of a flow
+whose repairs time as sign-off does. That second run is the column "same
+stages" below.
+
+.. list-table:: Cells, release 1.2 against commit 17016ae
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (a06bf77)
+     - 17016ae
+   * - top, placed
+     - 25,369
+     - 24,831
+   * - top, routed
+     - 28,136
+     - 27,452
+   * - tile, placed
+     - 25,519
+     - 25,520
+   * - tile, routed
+     - 26,769
+     - 28,620
+   * - 16 tiles and the top, placed
+     - 433,673 (+0.9% on 430,000)
+     - 433,151 (+0.7%)
+   * - 16 tiles and the top, routed
+     - 456,440 (+6.1%)
+     - 485,372 (+12.9%)
+   * - planned repeaters
+     - 6,409
+     - 6,409
+   * - repair buffers beyond the plan
+     - 432
+     - 450, 25 of them from the top's ECO
+   * - hold buffers, top and tile
+     - 2,542 and 683
+     - 2,416 and 1,800
+
+.. list-table:: Cells that the crosstalk repairs added or resized, and the same stages of release 1.2
+   :header-rows: 1
+
+   * - cells
+     - same stages, release 1.2
+     - 17016ae
+   * - top ECO, hold buffers added
+     - 117
+     - 526
+   * - top ECO, resized
+     - 10
+     - 322 (205 drive, 117 threshold only)
+   * - tile global route, added
+     - 527 (474 hold buffers)
+     - 1,921 (1,054 hold buffers, 860 buffers, 7 other)
+   * - tile global route, resized
+     - 1,418
+     - 3,699
+   * - tile ECO, added
+     - 0 (nothing to repair)
+     - 508 hold buffers
+   * - tile ECO, resized beyond the global route's
+     - 0
+     - 6
+   * - at 16 tiles, added
+     - 8,549
+     - 39,390
+   * - at 16 tiles, resized
+     - 22,698
+     - 59,602
+
+::
+
+   repairs aimed at the crosstalk estimate, cells of eco that grt, eco added or resized
+     cells                     grt  eco  total
+     added, hold buffers      1054  508   1562
+     added, buffers            860    0    860
+     added, other cells          7    0      7
+     resized, threshold only  2141    0   2141
+     resized, drive           1558    6   1564
+     all                      5620  514   6134
+
+   cells of the macro at 16 tiles, against the specification's 430000
+     cells                           top   tile   macro  against
+     placed                        24831  25520  433151    +0.7%
+     routed                        27452  28620  485372   +12.9%
+     added by crosstalk repairs      526   2429   39390
+     resized by crosstalk repairs    322   3705   59602
+
+The tile grows by 1,851 routed cells, and at 16 tiles that is 29,616 cells,
+more than the whole macro's growth of 28,932. The cure's tile stages add
+1,902 cells more than the same stages of release 1.2. Most are hold
+buffers (1,562 against 474), because the estimate's early edges are met
+only by hold buffers, and the rest are slew and length buffers of the
+global route (586 and 79, where release 1.2 added none). The global route's resizing also
+moved about 1,085 cells to SLVT (the tile's SLVT cells went from 1,198 to
+2,460, where release 1.2's repair took them from 1,476 to 1,070). The
+tile's share of SLVT cells is 8.4%, within the specification's 28%.
+
+The top is 684 cells smaller. Of the cells that the routed top keeps, timed
+placement and the clock tree added 437 and 189 fewer than in release 1.2, and its ECO added 526 hold buffers
+(408 on scan hops) and resized 322 cells. Only 25 of the buffers beyond the
+plan come from the ECO, so the plan's repeaters still carry the buses.
+
+The routed macro is now 12.9% above the specification's size, against 6.1%
+in release 1.2. The placed size is unchanged, since the cure acts only after
+the clock tree.
+
+Not run on this layout: sign-off and the ECO without the estimate. A
+tile stage's repairs under the estimate cannot be split into what the
+estimate asked for and what repair timed as sign-off would have made, so
+the release 1.2 column stands in for the second, from a layout with other
+placement and a top 684 cells larger. Hold paths were classed from timing
+at FF on the routed SPEF, without the estimate.
