@@ -8,6 +8,10 @@ POWER_TILE_LEF     ?= $(TILE_DIR)/views/attn_tile.lef
 POWER_TILE_LIB     ?= $(TILE_DIR)/views/attn_tile_tt.lib
 POWER_TOP_NETLIST  ?= $(TOP_DIR)/route.v
 POWER_TOP_SPEF     ?= $(TOP_DIR)/route.spef
+# lists of the cells that the repairs aimed at the crosstalk estimate added,
+# as make account writes them, whose power is then given beside the kinds
+POWER_TILE_CROSSTALK_CELLS ?=
+POWER_TOP_CROSSTALK_CELLS  ?=
 
 # The window is one pass period of steady traffic, 16,449 cycles from cycle
 # 17,000. By then the first pass's results are captured, so no register is X
@@ -79,20 +83,20 @@ power_level = ACTIVITY=$(POWER_DIR)/$(2).saif SCOPE=engine_tb/dut TILES=$(TILES)
 
 $(POWER_DIR)/tile_%.key: $(POWER_DIR)/%.saif FORCE
 	$(call keyed,$@,$< $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) constraints/attn_tile.func.sdc flow/power/tile.tcl \
-	    flow/power/activity.tcl,$(TILES) $(TYPICAL_LIBS) $(KIT_LEFS))
+	    flow/power/activity.tcl $(POWER_TILE_CROSSTALK_CELLS),$(TILES) $(TYPICAL_LIBS) $(KIT_LEFS))
 
 $(POWER_DIR)/tile_%.tsv: $(POWER_DIR)/tile_%.key
 	$(call power_level,tile,$*) NETLIST=$(POWER_TILE_NETLIST) SPEF=$(POWER_TILE_SPEF) SDC=constraints/attn_tile.func.sdc \
-	    $(call pnr_run,flow/power/tile.tcl,$(POWER_DIR)/tile_$*.log) || { tail -5 $(POWER_DIR)/tile_$*.log; exit 1; }
+	    CROSSTALK_CELLS=$(POWER_TILE_CROSSTALK_CELLS) $(call pnr_run,flow/power/tile.tcl,$(POWER_DIR)/tile_$*.log) || { tail -5 $(POWER_DIR)/tile_$*.log; exit 1; }
 	mv $@.new $@
 
 $(POWER_DIR)/top_%.key: $(POWER_DIR)/%.saif FORCE
-	$(call keyed,$@,$< $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_LEF) $(POWER_TILE_LIB) \
+	$(call keyed,$@,$< $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_LEF) $(POWER_TILE_LIB) $(POWER_TOP_CROSSTALK_CELLS) \
 	    constraints/sanderling_attn.func.sdc flow/power/top.tcl flow/power/activity.tcl,$(TILES) $(TYPICAL_LIBS) $(KIT_LEFS))
 
 $(POWER_DIR)/top_%.tsv: $(POWER_DIR)/top_%.key
 	$(call power_level,top,$*) NETLIST=$(POWER_TOP_NETLIST) SPEF=$(POWER_TOP_SPEF) SDC=constraints/sanderling_attn.func.sdc \
-	    TILE_LEF=$(POWER_TILE_LEF) TILE_LIB=$(POWER_TILE_LIB) \
+	    TILE_LEF=$(POWER_TILE_LEF) TILE_LIB=$(POWER_TILE_LIB) CROSSTALK_CELLS=$(POWER_TOP_CROSSTALK_CELLS) \
 	    $(call pnr_run,flow/power/top.tcl,$(POWER_DIR)/top_$*.log) || { tail -5 $(POWER_DIR)/top_$*.log; exit 1; }
 	mv $@.new $@
 

@@ -242,3 +242,108 @@ The macro draws 266.8 mW, 0.2% less than before, and the tiles range from
 14.20 to 14.72 mW. The top's sign-off configuration gives each tile 14.56 mW
 for its IR drop, 0.2% above the new mean, which is kept as the safe side.
 The top's SLVT share rose from 1.8% to 3.9%, from repair on the rebuilt top.
+
+Rerun with the crosstalk repairs
+--------------------------------
+
+``make power-workload THREADS=4`` ran on the working build of commit
+17016ae, built at 4 threads, whose tile's global route and both levels' ECO
+aim their repairs at the router's estimate of crosstalk. For the before
+figures it ran again on the release 1.2 build of commit a06bf77 and gave
+260.573 mW, the figure of run record release-1.2. Each run had `POWER_DIR` in
+a folder of its own outside the build. The analysis logs of both levels now
+give the power by kind of cell: the plan's repeaters, other buffers, hold
+buffers, the clock tree's buffers and gates, registers and logic. Given the
+lists of added cells that ``make account`` writes
+(`POWER_TOP_CROSSTALK_CELLS`, `POWER_TILE_CROSSTALK_CELLS`), they also give
+the power of the cells that the crosstalk repairs added, which the kinds
+already include. For release 1.2 the lists of the same stages stand in (run
+record cells-account, section "Repairs aimed at the crosstalk estimate").
+
+::
+
+   mW                       dynamic  internal switching   leakage     total
+   tile mean                 14.853     8.957     5.896    0.0684    14.921
+   16 tiles                 237.641   143.305    94.335    1.0938   238.735
+   top cells and wires       28.274    13.557    14.716    0.0392    28.313
+   macro                    265.915   156.863   109.052    1.1330   267.048
+
+.. list-table:: Power at TT, workload window (mW)
+   :header-rows: 1
+
+   * - level
+     - release 1.2 (a06bf77)
+     - 17016ae
+   * - tile, mean of 16
+     - 14.525 (14.20 to 14.72)
+     - 14.921 (14.58 to 15.14)
+   * - tile leakage
+     - 0.041
+     - 0.068
+   * - 16 tiles
+     - 232.39
+     - 238.74
+   * - top
+     - 28.18
+     - 28.31
+   * - macro
+     - 260.57
+     - 267.05
+
+.. list-table:: Power by kind of cell, mW (cells)
+   :header-rows: 1
+
+   * - kind
+     - tile, release 1.2
+     - tile, 17016ae
+     - top, release 1.2
+     - top, 17016ae
+   * - plan's repeaters
+     - none
+     - none
+     - 8.131 (6,409)
+     - 8.133 (6,409)
+   * - other buffers
+     - 0.703 (1,089)
+     - 1.075 (1,901)
+     - 0.262 (1,593)
+     - 0.221 (1,434)
+   * - hold buffers
+     - 0.094 (683)
+     - 0.236 (1,800)
+     - 0.512 (2,542)
+     - 0.586 (2,416)
+   * - clock buffers and gates
+     - 1.963 (327)
+     - 1.961 (325)
+     - 3.400 (474)
+     - 3.517 (378)
+   * - registers
+     - 7.062 (7,934)
+     - 7.028 (7,934)
+     - 10.987 (7,016)
+     - 11.016 (7,016)
+   * - logic
+     - 4.702 (16,736)
+     - 4.621 (16,660)
+     - 4.885 (10,102)
+     - 4.837 (9,799)
+   * - added by the crosstalk repairs, of the above
+     - 0.108 (527, same stages)
+     - 0.676 (2,429)
+     - 0.030 (117, same stages)
+     - 0.128 (526)
+
+The macro draws 267.0 mW, 6.5 mW (2.5%) more than release 1.2, and the
+tiles give 6.3 mW of it. In a tile the cells that the repairs added draw
+0.676 mW against 0.108 mW for the same stages of release 1.2, mostly as
+other buffers (+0.372 mW) and hold buffers (+0.142 mW). The tile's leakage
+rose by 65%, because the global route's repair moved about 1,085 cells to
+SLVT, which now give 60% of the tile's leakage against 35%. Leakage is still
+0.4% of the macro's power. The top changed by 0.13 mW, with more hold
+buffers from its ECO and a clock tree that draws 0.12 mW more.
+
+The top's sign-off configuration gives each tile 14.56 mW for its IR drop.
+The new mean is 14.92 mW, 2.5% above it, and the drop was not recomputed.
+Sign-off was not run on this layout, the power of the cells that the
+repairs resized is not separated from the rest, and only TT was analysed.

@@ -222,3 +222,65 @@ proc check_counts {counts kind where} {
         puts [join [dict get $counts missing] \n]
     }
 }
+
+# A cell's kind for the power by kind: the floorplan's repeaters, clock tree
+# buffers and clock gates, hold buffers, other buffers, registers and logic.
+# Repair names its cells by the step that added them.
+proc power_kind {cell} {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[string match repeater_* $name]} {
+        return repeaters
+    }
+    if {[string match clkbuf* $name] || [string match ICG* $master]} {
+        return clock
+    }
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        return registers
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+        return [expr {[string match hold* $name] ? "hold cells" : "other buffers"}]
+    }
+    return logic
+}
+
+# Power in mW of every kind of cell, and of the cells named in the file
+# CROSSTALK_CELLS (those that the repairs aimed at the crosstalk estimate
+# added) under the kind "crosstalk repairs", which overlaps the others.
+set power_kinds {repeaters {other buffers} {hold cells} clock registers logic}
+set crosstalk_cells {}
+set crosstalk_given [expr {[info exists env(CROSSTALK_CELLS)] && $env(CROSSTALK_CELLS) ne ""}]
+if {$crosstalk_given} {
+    lappend power_kinds {crosstalk repairs}
+    set stream [open $env(CROSSTALK_CELLS)]
+    foreach name [split [string trim [read $stream]] \n] {
+        dict set crosstalk_cells [string map {\\ {}} $name] 1
+    }
+    close $stream
+}
+
+proc kind_power {} {
+    set kinds [dict create]
+    foreach kind $::power_kinds {
+        dict set kinds $kind {0 0.0}
+    }
+    set found 0
+    foreach cell [get_cells *] {
+        if {[get_property $cell liberty_cell] eq "NULL" || [get_property $cell ref_name] eq "attn_tile"} continue
+        lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
+        set mw [expr {1e3 * ($internal + $switching + $leakage)}]
+        set chosen [list [power_kind $cell]]
+        if {[dict exists $::crosstalk_cells [string map {\\ {}} [get_full_name $cell]]]} {
+            lappend chosen {crosstalk repairs}
+            incr found
+        }
+        foreach kind $chosen {
+            lassign [dict get $kinds $kind] count sum
+            dict set kinds $kind [list [incr count] [expr {$sum + $mw}]]
+        }
+    }
+    if {$::crosstalk_given && $found != [dict size $::crosstalk_cells]} {
+        error "[expr {[dict size $::crosstalk_cells] - $found}] cells of $::env(CROSSTALK_CELLS) are not in the netlist"
+    }
+    return $kinds
+}

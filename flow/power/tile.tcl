@@ -29,6 +29,7 @@ if {$env(MATCH) eq "registers"} {
 # generate scope and instance, the netlist's the escaped instance name.
 set table [open $env(TABLE) w]
 puts $table [join $table_columns \t]
+set kinds [dict create]
 for {set tile 0} {$tile < $env(TILES)} {incr tile} {
     set prefix [expr {$kind eq "net" ? "g_tile\[$tile\].u_tile/" : "g_tile\[$tile\]/u_tile/"}]
     set cycles [window_cycles ${prefix}clk]
@@ -38,5 +39,16 @@ for {set tile 0} {$tile < $env(TILES)} {incr tile} {
     lassign [design_power_mw] internal switching leakage
     puts [format "tile %d: %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
         $tile [expr {$internal + $switching + $leakage}] $internal $switching $leakage]
+    dict for {group entry} [kind_power] {
+        lassign $entry count mw
+        set sum [expr {[dict exists $kinds $group] ? [lindex [dict get $kinds $group] 1] : 0.0}]
+        dict set kinds $group [list $count [expr {$sum + $mw}]]
+    }
 }
 close $table
+
+# the tile's power by kind of cell, the mean of its instances
+dict for {group entry} $kinds {
+    lassign $entry count mw
+    puts [format "tile %s: %d cells, %.3f mW a tile" $group $count [expr {$mw / $env(TILES)}]]
+}

@@ -53,22 +53,7 @@ lassign [design_power_mw] internal switching leakage
 puts [format "top: %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
     [expr {$internal + $switching + $leakage}] $internal $switching $leakage]
 
-# the top's power by kind of cell: the floorplan's repeaters, other buffers
-# and the rest
-set kinds [dict create repeaters {0 0.0} buffers {0 0.0} other {0 0.0}]
-foreach cell [get_cells *] {
-    if {[get_property $cell liberty_cell] eq "NULL" || [get_property $cell ref_name] eq "attn_tile"} continue
-    if {[string match repeater_* [get_full_name $cell]]} {
-        set kind repeaters
-    } elseif {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
-        set kind buffers
-    } else {
-        set kind other
-    }
-    lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
-    lassign [dict get $kinds $kind] count mw
-    dict set kinds $kind [list [incr count] [expr {$mw + 1e3 * ($internal + $switching + $leakage)}]]
-}
-dict for {kind entry} $kinds {
+# the top's power by kind of cell
+dict for {kind entry} [kind_power] {
     puts [format "top %s: %d cells, %.3f mW" $kind {*}$entry]
 }
