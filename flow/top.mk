@@ -31,6 +31,10 @@ REPEATER_SPREAD ?= 149
 # The ECO on the routed top repairs setup and hold up to these margins, in ps.
 ECO_SETUP_MARGIN ?= 30
 ECO_HOLD_MARGIN  ?= 10
+# clock slew at the registers at SS past which the ECO sizes up a leaf's
+# buffer: the limit is 60 ps at TT, and a routed leaf gave 74.8 ps at SS
+# for 60.8 ps at TT
+ECO_CLOCK_SLEW   ?= 70
 
 # detailed route: seconds after which a route that does not close is stopped
 ROUTE_TIME_LIMIT ?= 3600
@@ -75,7 +79,7 @@ $(STAND_IN)/attn_tile_ff.lib: $(STAND_IN)/model.key
 # top layout stages, in order
 top_stage = RESULTS=$(TOP_DIR) BUS_LENGTH=$(BUS_LENGTH) TOP_REPEATERS=$(TOP_REPEATERS) REPEATER_CELL=$(REPEATER_CELL) \
     REPEATER_REACH=$(REPEATER_REACH) REPEATER_SPREAD=$(REPEATER_SPREAD) \
-    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SDC=constraints/sanderling_attn.func.sdc TILE_LEF=$(TILE_LEF) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) SDC=constraints/sanderling_attn.func.sdc TILE_LEF=$(TILE_LEF) \
     TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) $(call pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log)
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v flow/top/kit.tcl flow/top/floorplan.tcl $(stand_in_needed) FORCE
@@ -170,7 +174,7 @@ $(TOP_DIR)/detail_route.odb: $(TOP_DIR)/detail_route.key
 # the routed top after its ECO, the database that later steps read
 $(TOP_DIR)/route.key: $(TOP_DIR)/detail_route.odb constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
                       flow/top/eco.tcl $(xtalk_repair_files) FORCE
-	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(XTALK_REPAIR))
+	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(kit_settings) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(XTALK_REPAIR))
 
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.key
 	$(call top_stage,eco)

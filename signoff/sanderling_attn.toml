@@ -45,6 +45,6 @@ reason = "sideband bits 63 to 48 carry no field in any beat kind and are ignored
 # Each tile draws the power of the engine bench's sustained workload, as the
 # routed tile measures it with every net annotated (run record
 # power-workload); its own sign-off run takes the tile bench's shorter
-# directed run, which gives 10.54 mW.
+# directed run, which gives 10.78 mW.
 [power]
-macro_mw.attn_tile = 14.56
+macro_mw.attn_tile = 14.92

@@ -84,6 +84,30 @@ repair_design -slew_margin 20 -cap_margin 10
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
 
+# A clock leaf whose registers see more than ECO_CLOCK_SLEW at SS gets the
+# next larger buffer. The tree aims at the limit on estimated wires, and a
+# leaf of 58 registers ended 0.8 ps over the limit at TT once routed.
+set vt [lindex $env(VT_TAGS) 0]
+set larger [dict create BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt \
+    BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt]
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $env(ECO_CLOCK_SLEW)} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver ne ""} {
+            dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+}
+foreach leaf [dict keys $leaves] {
+    set master [get_property [get_cells $leaf] ref_name]
+    if {[dict exists $larger $master]} {
+        replace_cell [get_cells $leaf] [dict get $larger $master]
+    }
+}
+puts $report [format "clock leaves sized up for slew over %s ps at ss: %d" $env(ECO_CLOCK_SLEW) [dict size $leaves]]
+flush $report
+
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, and only the nets on changed cells lose their
 # wires.
