@@ -8,8 +8,9 @@ Each finding is kept below with its failing case, its severity, the fix now in
 the design and the test or run that covers it. DR-1 to DR-12 come from that
 review, DR-13 and DR-14 from a second review, and DR-15 was found while the
 Interface chapter was written. DR-16 to DR-19 come from a review of the
-repeater plan's work order against the budgets. The bench runs named below pass on the RTL
-as committed with the benches.
+repeater plan's work order against the budgets, and DR-20 to DR-24 from a
+review of the crosstalk work order against the budgets and the mode changes.
+The bench runs named below pass on the RTL as committed with the benches.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,64 @@ as committed with the benches.
      - The record is renewed with ``--record`` on the working build and
        committed before the release run.
      - Release run (run record release-1.2).
+   * - DR-20
+     - serious
+     - The tile budget cross-check times without the router's estimate of
+       crosstalk, which put 16 `ul_data` ends below 0 and added 188 ps to the
+       scan input's first hop while the unload group used 548.1 of 550 ps and
+       scan in 675.9 of 700 ps. Both levels could meet the estimate while the
+       top's share of a tile port group is over budget.
+     - The top's share of every tile port group is read with the estimate in
+       the top's own timing and held to 650, 550, 700 and 600 ps at SS.
+     - ``make bus-crosstalk-all`` on the routed top (run record
+       top-crosstalk). Not met: with the estimate the top takes 699.2,
+       713.3, 724.3 and 669.0 ps, without it 525.8, 530.8, 603.3 and 588.5 ps
+       in its own timing. Pending item crosstalk.
+   * - DR-21
+     - serious
+     - The shift constraints hold `scan_en` at 1, so the gated registers and
+       the `scan_en` paths go untimed, and the estimate was read on the func
+       constraints only and found no bus net in the tile. A shift target could
+       read as met on paths never timed.
+     - Every reading in shift lifts the case analysis on `scan_en` as flat
+       timing does and reports the endpoints timed, and the tile is read on
+       all its paths.
+     - ``make bus-crosstalk-all``, four readings with their endpoint counts
+       (run records bus-crosstalk and top-crosstalk). Hold in shift with the
+       estimate: top +7.9 ps at FF (25,286 ends timed), tile +9.2 ps (24,026).
+   * - DR-22
+     - serious
+     - Over tiles 7 and 8 about 1,030 bus bits meet about 1,525 M6 tracks left
+       by the straps. A shield or empty track beside each return and merge
+       bit needs at least 512, and the router draws no shields.
+     - The track budget is measured and spacing and shields are weighed
+       against it (Floorplan chapter, section Crosstalk).
+     - ``make track-budget``: over tile 7, 1,015 bits on 1,029 of 1,512
+       tracks, 477 free, of which one track beside each merge and return bit
+       takes 378. None is drawn, since the estimate cannot see them (run
+       record top-crosstalk).
+   * - DR-23
+     - serious
+     - The work order applied the neighbours' windows to both edges. By the
+       router's help early edges go by the share of wire, the input's slew
+       and the gate only, so spacing, shields and bit order cannot move the
+       hold reading, which takes 9.4 ps at FF on the bus paths while the ECO
+       repairs hold to 10 ps without it.
+     - The router's description is quoted and tools/README.rst corrected, and
+       each class has its setup cure and its hold cure (Floorplan chapter,
+       section Crosstalk). Hold is repaired under the estimate.
+     - Hold with the estimate before and after: top +4.1 to +7.9 ps at FF,
+       tile -13.0 to +9.2 ps (run record top-crosstalk).
+   * - DR-24
+     - serious
+     - Source and return buses share the same one-pitch segments, and over
+       tiles 5, 6, 9 and 10 their windows both lie between 135 and 266 ps, so
+       interleaving them would not keep switching neighbours apart.
+     - Interleaving is not used. The estimate counts the windows of the whole
+       die rather than the nets one track away, so no bit order moves it.
+     - ``make xtalk-term``: the worst path's 38 coupled nets held still
+       changed nothing, every other launch held still took 176.7 of 188.3 ps
+       (run record top-crosstalk).
 
 The reviewers also recomputed and found sound the beat split, the block and
 pass lengths, the dot-product widths, the reuse of the score buffer, the

@@ -152,10 +152,15 @@ changes. After global placement the flops are stitched into four chains by
 clock gate and place. The flops are grouped by the clock gate that drives
 their clock pin, each group is taken as a snake in strips of rows or of
 columns, whichever gives the shorter chain, and the groups are joined end to
-nearest end from the north-west corner. The sequence is cut into four runs of
-1,983 or 1,984 flops, from `scan_in[i]` to `scan_out[i]`. A flop type without
-a scan twin, or a clock path through anything but buffers and one clock gate,
-stops the flow.
+nearest end from the north-west corner. Chain i starts on the flop nearest
+`scan_in[i]` and ends on the flop nearest `scan_out[i]`, and the rest of the
+sequence is cut into four runs between them, 1,983 or 1,984 flops a chain.
+The functional mode gives those ports' hops 700 and 600 ps of the period, and
+cut from the sequence alone three chains started and ended inside the tile,
+where the router's estimate of crosstalk put the hop from `scan_in[3]` 91.5 ps
+below 0 at global route (section Crosstalk). A flop type without a scan twin,
+or a clock path through anything but buffers and one clock gate, stops the
+flow.
 
 A hop between flops of one clock gate shares the whole clock path but its
 last buffer, so the derates leave it about 18 ps of reconvergence credit,
@@ -362,6 +367,125 @@ about 330 ps with clock to output and setup, against the 937.5 ps period.
 The budget cross-check against flat timing measures each class on the routed
 layout (Constraints chapter).
 
+Crosstalk
+~~~~~~~~~
+
+Sign-off times no coupling between wires. The router has an estimate of its
+own, which checks/bus_crosstalk.tcl reads on both levels in both modes
+(``make bus-crosstalk-all``, run record bus-crosstalk). By the router's help
+for its sign-off aim, late edges go by each net's share of wire and by the
+nets around it whose timing windows meet them, and early edges by that share,
+the input's slew and the gate. The term reads no extracted coupling. On the
+worst setup path of release 1.2 (``make xtalk-term``) it added 188.3 ps. It
+added as much with the drivers of the 38 nets that the extractor couples to
+the path held still, and 11.6 ps with every other register, tile and input
+held still. The windows that it counts are therefore those of the whole die,
+and in the functional mode nearly all of them meet, since every bus launches
+at the clock. The term then acts as a surcharge on each stage in proportion
+to the delay that the stage spends on wire: 30 to 60% on a stage into a long
+wire, 35 to 145 ps on a register or tile output that drives a long first
+segment, and about 40 ps on the last arc into every endpoint. Early edges
+lose 2 to 10 ps.
+
+Spacing, shields and bit order change which nets lie one track away, so they
+cannot move either reading. They would cut only the extracted coupling.
+Interleaving the outward source buses with the inward returns would not even
+do that in time, since the two switch in windows that meet over tiles 5, 6, 9
+and 10 (design review DR-24). The M6 budget at the busiest cut of release
+1.2, over tile 7, leaves no room for them on every bit of the spread classes
+(``make track-budget``):
+
+.. list-table:: M6 tracks over tile 7, layout of release 1.2 (run record bus-crosstalk)
+   :header-rows: 1
+
+   * - use
+     - tracks
+   * - core height at the 64 nm pitch
+     - 1,645
+   * - supply straps
+     - 133
+   * - source and near buses (249 and 248 bits)
+     - 504
+   * - merge and return buses (254 and 123 bits)
+     - 378
+   * - unload bits without a repeater, scan, far and other
+     - 147
+   * - clocks and other signals
+     - 6
+   * - free
+     - 477
+
+A shield or an empty track beside each merge and return bit takes 378 of the
+477 free tracks, one on each side 756.
+
+.. figure:: figures/top_tracks.png
+   :width: 700
+
+   M5 to M7 over 20 x 12 um in the middle of the core at the busiest cut,
+   over tile 7, drawn by ``make track-picture`` on the layout of commit
+   4fe47b6 (run record top-crosstalk): source buses green, near cyan, merge
+   magenta, return red, the M6 straps wide. The cures lie in the cells that
+   drive these wires, so the tracks keep the order and spacing of release
+   1.2 (1,015 bus bits on 1,020 tracks, 489 free). The cure of every class therefore lies
+in the stages themselves:
+
+.. list-table:: Cure of each class
+   :header-rows: 1
+
+   * - class
+     - setup
+     - hold
+   * - source, far, near, merge, return, reset and sequencer, other
+     - repair aimed at the estimate in the ECO, sizing the drivers of long
+       wires and buffering them, since the term falls with the delay of each
+       stage into its wire
+     - hold repair aimed at the estimate in the ECO, with delay cells, since
+       only the gate and the input's slew move the early reading
+   * - scan, top
+     - each chain starts on the west strip flop nearest its scan input and
+       ends on the west stage register nearest its scan output (section Scan)
+     - as above, and the flow repairs hold from `scan_en`
+   * - tile, all paths
+     - each chain starts and ends on the flops nearest its scan pins, and
+       repair aims at the estimate from global route on
+     - hold repair aimed at the estimate at global route and in the ECO
+
+The small try on release 1.2 (``make xtalk-term``) sized the three planned
+repeaters of the worst return path from BUFx4 to BUFx8 in the timer. Setup
+rose by 46.9 ps without the estimate and by 57.7 ps with it, so the term fell
+with the stages' delay, as the table assumes. The repairs aim at the
+estimate through the tools' hook (``XTALK_REPAIR=1``). The top's ECO repairs
+setup once more as sign-off times it, because repair aimed at the estimate
+leaves the paths that it cannot close as they are. The top's global route is
+not repaired under the estimate. There it read 3,681 endpoints below 0 on
+estimated wires, and the cells that repair added left 3,019 violations to the
+detailed router (run record top-crosstalk). The planned repeaters stay BUFx4,
+since BUFx8 throughout took the estimate's setup from -60.1 to -119.4 ps.
+
+With these cures the estimate meets setup and hold on the tile in both modes
+(+13.1 ps and +9.2 ps) and hold on the top (+6.8 ps at FF, +15.2 ps at SS),
+and leaves the top's setup at -24.7 ps on 81 endpoints (run record
+top-crosstalk, commit 4fe47b6). Three limits remain. The term adds about
+40 ps to the last arc into every endpoint, which no cure in the stages can
+take back, and 30 to 60% to every stage into wire, which repair can only
+partly buy back. The eight chains have a flop beside the scan ports at one
+end only, since the west strip holds eight, so the output hop from the west
+stage keeps the port's 500 ps over 300 um. And the tile's port budgets were
+split for sign-off's timing: with the estimate on the top's side alone the
+top takes 699.1, 712.2, 724.3 and 668.1 ps of the 650, 550, 700 and 600 ps
+that the tile leaves it (design review DR-20). A tree aimed at 50 ps met the
+estimate on the whole top, but its clock tree stage padded a tile's scan
+output hop past that group's budget without the estimate.
+
+The cures cost cells and power rather than tracks. The repairs aimed at the
+estimate add 2,429 cells to each tile (1,562 of them hold buffers) and 526 to
+the top, and take the routed design to 485,372 cells against 456,440, and the
+workload power to 267.0 mW against 260.6 mW (run records cells-account and
+power-workload, commit 17016ae). Spacing, shields and bit order would have
+cost tracks without moving the estimate. The longest run of a bus net beside
+another net is 89.1 um on M6 and 51.7% of the bus wire has a neighbour one
+track away (``make bus-coupling``), against 94.1 um and 52.2% in release 1.2.
+
 Power grid
 ~~~~~~~~~~
 
@@ -395,10 +519,18 @@ gate (the 16 result FIFO entries of 129 flops) form one unit, and each of the
 10 um columns, and the sequence is cut at unit ends into blocks of about 50
 flops, which are dealt to the sixteen halves of the chains in turn. Chain c
 takes its blocks in place order on its way east, threading the four chains
-of tile 2c, and on its way back those of tile 2c + 1, and it ends on a flop of
-the west strip. Every chain thus starts near the scan ports, and most hops
-lie within one gate's flops or between neighbouring ungated flops, which
-share the last branches of the clock tree. Dealt flop by flop, as first
+of tile 2c, and on its way back those of tile 2c + 1. It starts on the flop
+of the west strip nearest `scan_in[c]` and ends on the register of the west
+stage nearest `scan_out[c]`. The west strip holds only eight flops, so the
+chains cannot both start and end there. The functional mode gives the ports'
+hops 500 ps of the period, and the west stage, 300 um from the ports,
+launches with the tiles' early clock, which leaves the output hop the more
+time. Release 1.2 ended every chain in the strip, so each started on the
+centre's westmost block, 690 um from its port. That hop was the top's worst
+sign-off path (+19.4 ps) and, with the router's estimate of crosstalk, its
+worst path by far (-156.6 ps, section Crosstalk). Most hops lie within one
+gate's flops or between neighbouring ungated flops, which share the last
+branches of the clock tree. Dealt flop by flop, as first
 built, neighbours in a chain lay 16 flops apart and needed 4,134 hold
 buffers (run record cells-account). A lockup latch follows each tile on
 its chain, halfway from the tile's scan pins to the next element, so the hop
