@@ -300,6 +300,54 @@ foreach {delay check judged} [list max setup [expr {$env(CORNER) eq "ss"}] min h
     }
 }
 
+# hold of scan_en in shift
+# Sign-off holds scan_en at 1 in shift and the layout flow cuts every path from
+# the port, so only this check times them. The port is judged as held for
+# SCAN_EN_HOLD ps after the clock at the top register nearest the top's own
+# mean arrival, which is how the integration notes count it. The constraints
+# count it from the register nearest the mean of all registers, which here
+# takes in the tiles' registers, and that register can be clocked earlier.
+if {$env(MODE) eq "shift"} {
+    # Arrivals are read after a whole search and before the search from the
+    # port, since sta crashed when it read them after that search.
+    sta::worst_slack_cmd min
+    set latencies {}
+    foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+        if {![regexp $tile_pattern [get_full_name $pin]]} {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            lappend latencies [list [expr {($early + $late) / 2}] $early [get_full_name $pin]]
+        }
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $latencies {
+        list [expr {abs([lindex $entry 0] - $top_mean)}] {*}[lrange $entry 1 2]
+    }]] 0]
+    lassign $nearest -> reference_early reference
+    set change [get_property [sta::get_port_pin [get_ports scan_en]] arrival_min_rise]
+    note [format "scan_en reference: %s, early clock %.1f ps, the top's %d registers' mean %.1f ps" \
+        $reference $reference_early [llength $latencies] $top_mean]
+
+    set ends [find_timing_paths -path_delay min -from [get_ports scan_en] -sort_by_slack \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        note "MISS hold scan_en: no path"
+        incr misses
+    } else {
+        set end [lindex $ends 0]
+        set constrained [get_property $end slack]
+        set slack [expr {$constrained + $reference_early + $env(SCAN_EN_HOLD) - $change}]
+        set line [format "hold scan_en: worst slack %.1f ps with the port held %s ps, from scan_en to %s (%.1f ps with it changing at %.1f ps, as constrained)" \
+            $slack $env(SCAN_EN_HOLD) [get_full_name [get_property $end endpoint]] $constrained $change]
+        if {$slack < 0} {
+            note "MISS $line"
+            incr misses
+        } else {
+            note $line
+        }
+    }
+}
+
 # every path, for comparison with each level's own timing
 foreach {delay check} {max setup min hold} {
     lassign [worst_path $delay] slack from to

@@ -14,6 +14,11 @@ FLAT_TILE_SPEF_ss ?= $(if $(checks_tile_final),$(TILE_DIR)/final/attn_tile_ss.sp
 FLAT_TILE_SPEF_ff ?= $(if $(checks_tile_final),$(TILE_DIR)/final/attn_tile_ff.spef)
 FLAT_WITHOUT_SPEF ?= 0
 FLAT_CLOCK_TREE   ?= 0
+
+# The hold time of scan_en in ps that the integration notes ask of the tester.
+# The check adds it to the port in shift, whose least delay stays 0 in the
+# constraints because sign-off's port limits allow no more.
+FLAT_SCAN_EN_HOLD ?= 40
 flat_runs = func_ss func_ff shift_ss shift_ff
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
@@ -41,7 +46,7 @@ $(CHECKS_DIR)/flat_%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) constraints/s
 	    CORNER_LIBS="$(if $(filter ss,$(flat_corner)),$(SLOW_LIBS),$(FAST_LIBS))" \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	    TOP_SPEF=$(call flat_top_spef,$(flat_corner)) TILE_SPEF=$(call flat_tile_spef,$(flat_corner)) \
-	    WITHOUT_SPEF=$(FLAT_WITHOUT_SPEF) CLOCK_TREE=$(FLAT_CLOCK_TREE) REPORT=$@ \
+	    WITHOUT_SPEF=$(FLAT_WITHOUT_SPEF) CLOCK_TREE=$(FLAT_CLOCK_TREE) SCAN_EN_HOLD=$(FLAT_SCAN_EN_HOLD) REPORT=$@ \
 	    $(if $(FLAT_TILE_SPEF_$(flat_corner)),$(STA) -no_init -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl \
 	        > $(basename $@).log 2>&1,$(call pnr_run,checks/flat_timing.tcl,$(basename $@).log)) \
 	    || { tail -5 $(basename $@).log; exit 1; }

@@ -18,6 +18,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port, scan and functional alike
+# The tester's hold time on scan_en is left out, because sign-off's port
+# limits allow no least delay above 0. Flat timing checks it.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs

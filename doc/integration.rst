@@ -306,10 +306,10 @@ Port budgets and loads
 
 A budget is the share of the period that the NPU side of a port may use,
 counted from the mean clock arrival at the macro's registers. The least delay
-is 0 on every port, so the NPU may change an input at that mean arrival. The
-macro was timed with every input driven by a BUFx4_ASAP7_75t_R and with the
-output loads below. The pin capacitances are the largest of each port at SS in
-the Liberty model of release-1.2.
+is 0 on every port but `scan_en`, so the NPU may change any other input at
+that mean arrival. The macro was timed with every input driven by a
+BUFx4_ASAP7_75t_R and with the output loads below. The pin capacitances are
+the largest of each port at SS in the Liberty model of release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +347,30 @@ the Liberty model of release-1.2.
 
 The unwired pins `kv_side[63:48]` show 0.01 fF.
 
+`scan_en` must keep its value for at least 40 ps after the mean clock arrival
+of every edge, in both modes. A tester changes it only between shift and
+capture and holds it for many cycles, so the hold time costs nothing. The port
+reaches the scan enable of every flop and the test enable of every clock gate
+through its own buffer tree, and the flops nearest the port, at the west end,
+take it soonest. With `scan_en` changing at the mean arrival, the worst of
+these paths (into the scan enable of `u_west_strip.rst_stage1_n`) misses hold
+by 7.2 ps at FF and keeps 4.3 ps at SS on the layout of release 1.2. Flat
+timing's constraints count the port from a register picked among the tiles'
+registers as well, which is clocked earlier, and read the path as -10.5 ps at
+FF and -11.3 ps at SS. The router's estimate of crosstalk takes up to 9.6 ps
+from the top's hold paths (run record bus-crosstalk), so the port needs about
+21 ps on the worse reading. The layout flow does not time paths from the port,
+and its repair will not keep this one on a later layout, so the hold time is
+set at about twice that need. Sign-off holds `scan_en` constant in each mode
+and does not time it either. Flat timing checks the hold time in `shift` at SS
+and FF (run record checks-flat-timing).
+
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
 the same budgets as constraints of the macro and source the sign-off command's
 helper for the mean clock arrival, so they serve the macro's own runs rather
-than the NPU's.
+than the NPU's. They leave out the hold time of `scan_en`, because sign-off's
+port limits allow no least delay above 0.
 
 Sequencer handshake
 -------------------
@@ -542,15 +561,17 @@ Status
      - SIGNOFF PASS, 28 checks pass
      - release-1.1
    * - `sanderling_attn`
-     - SIGNOFF PASS, 29 checks pass (run without ``--release``)
+     - SIGNOFF PASS with ``--release``, 30 checks pass
      - release-1.2
    * - static IR drop of both levels
      - passes, VDD 1.98% and VSS 1.79% against 3%
      - release-1.2, release-1.1
    * - flat timing across the levels
      - passes in both modes at SS and FF, every net annotated, least hold
-       +33.9 ps at FF and least setup +140.8 ps at SS across a tile's edge
-     - release-1.2
+       +33.9 ps at FF and least setup +140.8 ps at SS across a tile's edge,
+       and with `scan_en` held 40 ps its least hold in `shift` is +32.8 ps at
+       FF and +44.3 ps at SS
+     - release-1.2, checks-flat-timing
    * - top's views against each other and the frozen die
      - passes on the release 1.2 views (LEF against GDS, ports of the LEF and
        the Liberty models, and the tables of this chapter)

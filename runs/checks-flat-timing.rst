@@ -454,3 +454,104 @@ arrival (354.4 ps at FF against 337.4 ps), which was not traced further. The
 levels hold 2,270 hold buffers in the top and 9,168 in the tiles (573 each),
 against 2,516 and 21,440. The check was not made to fail again on these
 layouts.
+
+Hold of scan_en in shift
+------------------------
+
+In `shift` the worst hold of all paths in the flat timing of release 1.2
+(commit a06bf77) runs from the `scan_en` port into the scan enable of
+`u_west_strip.rst_stage1_n`, -10.5 ps at FF and -11.3 ps at SS, and no check
+judged it. The runs below are ``make flat-timing`` in `shift` at both corners
+on copies of the release run's routed top (route.v, route.spef) and its
+signed-off tile (final netlist and SPEF at each of the 16 instances), joined by
+the target's own step. The runs before the change reproduce the release run's
+reports line for line.
+
+Two things leave the path unrepaired and read it low. The layout flow lifts
+the case analysis on `scan_en` so that the scan paths are placed and
+repaired, but it also sets a false path from the port in placement, clock
+tree, global route and ECO, so its hold repair never sees paths from the port,
+and sign-off holds the port constant in each mode. This check is the only one
+that times them. The constraints also count the port from the register that
+`at_mean_arrival` picks nearest the mean arrival of all registers, and in flat
+timing that takes in the 126,944 registers of the tiles. The mean hardly
+moves (357.7 ps against 359.0 ps for the top's 7,000 registers alone at FF,
+595.4 ps against 594.8 ps at SS), but the register picked is clocked earlier
+on the early side than the top register nearest the top's mean, by 3.3 ps at
+FF and 15.6 ps at SS. Sign-off and the integration notes count the port from
+the top's own registers. Counted that way the path still misses hold by
+7.2 ps at FF, so the miss comes mostly from the flow never timing the path,
+and only in part from the register that the constraints pick.
+
+The integration notes now require `scan_en` to be held 40 ps after the mean
+clock arrival (Integration notes, section "Port budgets and loads"),
+where the derivation is given: the worse reading of the path (-11.3 ps) and
+the 9.6 ps that the router's crosstalk estimate took from the top's hold
+paths (run record bus-crosstalk) make about 21 ps, doubled because no repair
+sees the path. The check takes the figure from ``FLAT_SCAN_EN_HOLD`` (40 by
+default) and in `shift` times the worst hold path from the port as if it
+changed that long after the early clock of the top register nearest the top's
+mean, which is how sign-off counts every other port. It judges the path at
+both corners and writes MISS when it falls below 0. The shift constraints are
+not changed. Sign-off's locked port limits give every input in `shift` a
+least delay of at most 0 (``input_ns = [0.0, 2.5]``), and by the command's
+own description its sdc check holds the SDC's -min to that bound, so a -min
+of 40 ps on `scan_en` would fail sign-off while changing none of its timing,
+since the port is constant there. This was read, not run.
+
+::
+
+   scan_en reference: u_centre.u_value_delay.data_stage[8][103]$_DFF_P_/CLK, early clock 334.6 ps, the top's 7000 registers' mean 359.0 ps
+   hold scan_en: worst slack 32.8 ps with the port held 40 ps, from scan_en to u_west_strip.rst_stage1_n$_DFF_P_/SE (-10.5 ps with it changing at 331.3 ps, as constrained)
+   scan_en reference: u_centre.u_value_delay.data_stage[5][31]$_DFF_P_/CLK, early clock 555.7 ps, the top's 7000 registers' mean 594.8 ps
+   hold scan_en: worst slack 44.3 ps with the port held 40 ps, from scan_en to u_west_strip.rst_stage1_n$_DFF_P_/SE (-11.3 ps with it changing at 540.1 ps, as constrained)
+
+.. list-table:: Worst hold slack from `scan_en` in `shift` (ps), release 1.2 layout
+   :header-rows: 1
+
+   * - figure
+     - before, FF
+     - before, SS
+     - after, FF
+     - after, SS
+   * - as constrained, the port changing at the picked register's clock
+     - -10.5
+     - -11.3
+     - -10.5
+     - -11.3
+   * - the port changing at the top reference's clock
+     - not reported
+     - not reported
+     - -7.2
+     - +4.3
+   * - the port held 40 ps, judged
+     - not checked
+     - not checked
+     - +32.8
+     - +44.3
+   * - early clock of the picked register, and of the top reference
+     - not reported
+     - not reported
+     - 331.3, 334.6
+     - 540.1, 555.7
+
+Every other line of the reports is unchanged, and both pass. The worst hold
+of all paths still names the `scan_en` path at its constrained figure.
+
+The check was seen to fail on a bad input. With ``FLAT_SCAN_EN_HOLD=0`` at
+FF the port is judged as changing at the top reference's clock, and the report
+names the miss, which the target's last step turns into a failure:
+
+::
+
+   MISS hold scan_en: worst slack -7.2 ps with the port held 0 ps, from scan_en to u_west_strip.rst_stage1_n$_DFF_P_/SE (-10.5 ps with it changing at 331.3 ps, as constrained)
+   flat timing shift ff: 1 misses
+
+Not run: `func`, which the change leaves alone since `scan_en` is constant
+there, and sign-off, whose figures cannot move because its timing holds
+`scan_en` constant in each mode and the constraints it reads change only by a
+comment. The router's crosstalk estimate was not run on this path. The
+top's hold arcs for `scan_en` in its Liberty models were not compared with
+the requirement. The runs took about 12 minutes each in sta at 4 threads. The
+first run after the change at FF was ended by the machine's memory limit and
+was repeated.
