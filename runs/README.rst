@@ -298,6 +298,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 4,883.6, top 4,388.6
+   * - :doc:`top-crosstalk`
+     - both levels, ten tries of the crosstalk cures with ``handoff`` and ``bus-crosstalk-all``, the last with a whole sign-off of each level with --record
+     - 4fe47b6
+     - SIGNOFF PASS at both levels; the router's estimate of crosstalk at -24.7 ps setup on the top (81 ends), met on the tile and for hold
+     - tile +18.2, top (sign-off)
+     - 0
+     - tile +12.1, top (sign-off)
+     - -
+     - 0
+     - tile 5,035.5, top (sign-off)
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
