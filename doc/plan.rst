@@ -466,28 +466,30 @@ The top's estimate counts about 4,000 repeaters on the buses and 2,000 OR gates
 of the unload merge.
 
 The routed design is larger than planned, and the planned size is corrected to
-the measured one, 456,440 cells at `TILES` = 16 (run records tile-hold,
-tile-budgets and top-repeaters). Each routed tile holds 26,769 cells: 23,974
-from synthesis, taps, repair buffers and ties added at placement, the clock
-tree and 683 hold cells. The routed top holds 28,136 cells: 14,390 from
-synthesis, the 6,409 repeaters of the floorplan's plan (Floorplan chapter,
-section Repeaters), 432 repair buffers on the repeated buses beyond the plan,
-2,542 hold cells, 458 clock buffers, and the rest from repair on other nets,
-ports, ties and lockup latches. The top's estimate above counted about 4,000
-repeaters, at a reach of two channels, where the plan needs one. The tile
-stays near its planned size, and the top is about twice its estimate.
+the measured one, 485,372 cells at `TILES` = 16 (run records cells-account and
+top-crosstalk, layout of commit 17016ae, whose cell counts 4fe47b6 keeps).
+Each routed tile holds 28,620 cells: 23,974 from synthesis, taps, repair
+buffers and ties added at placement, the clock tree and 1,800 hold cells, most
+of them from the repairs aimed at the router's estimate of crosstalk
+(Floorplan chapter, section Crosstalk). The routed top holds 27,452 cells:
+14,390 from synthesis, the 6,409 repeaters of the floorplan's plan (Floorplan
+chapter, section Repeaters), 450 repair buffers on the repeated buses beyond
+the plan, 2,416 hold cells, the clock tree, and the rest from repair on other
+nets, ports, ties and lockup latches. The top's estimate above counted about
+4,000 repeaters, at a reach of two channels, where the plan needs one. The
+tile is 10% over its planned size, and the top is about twice its estimate.
 
-.. list-table:: Routed cells at `TILES` = 16, layout of commit 8f68e55
+.. list-table:: Routed cells at `TILES` = 16, layout of commit 17016ae
    :header-rows: 1
 
    * - part
      - cells
-   * - 16 tiles of 26,769
-     - 428,304
+   * - 16 tiles of 28,620
+     - 457,920
    * - top
-     - 28,136
+     - 27,452
    * - all
-     - 456,440
+     - 485,372
 
 Scan flops take most of the tile's area, so its area is
 estimated from its flops and cells as follows.

@@ -343,7 +343,8 @@ SLVT, which now give 60% of the tile's leakage against 35%. Leakage is still
 0.4% of the macro's power. The top changed by 0.13 mW, with more hold
 buffers from its ECO and a clock tree that draws 0.12 mW more.
 
-The top's sign-off configuration gives each tile 14.56 mW for its IR drop.
-The new mean is 14.92 mW, 2.5% above it, and the drop was not recomputed.
-Sign-off was not run on this layout, the power of the cells that the
-repairs resized is not separated from the rest, and only TT was analysed.
+The top's sign-off configuration gave each tile 14.56 mW for its IR drop,
+and now gives it the new mean, 14.92 mW (commit 4fe47b6), so that sign-off's
+drop of the top is taken at the new tile's power. Sign-off was not run on
+the layout of 17016ae, the power of the cells that the repairs resized is not
+separated from the rest, and only TT was analysed.

@@ -234,20 +234,48 @@ port skew 42.7 ps as before, and the estimate -24.7 ps with 81 ends (return
 both modes, the tile unchanged. This is commit 4fe47b6, the layout of
 release 1.3.
 
-Sign-off of try 6
------------------
+Sign-off of try 10
+------------------
 
-A whole sign-off of each level on the working build of commit 17016ae, with
-``--record``:
+A whole sign-off of each level on the working build with ``--record`` (the
+tile at commit 17016ae, whose tile is that of 4fe47b6, and the top at
+4fe47b6):
 
 ::
 
    SIGNOFF PASS attn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL sanderling_attn (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+           fail attn_tile: no run of its own has judged this GDS; see 'signoff help levels'
 
-The tile's worst setup at sign-off is +18.2 ps against +28.9 ps in release
-1.2, on the hop from `scan_in[0]` to the flop nearest it, which now opens the
-chain: the port's 0 ps hold requirement takes five hold buffers (141 ps), and
-the 700 ps of its budget leave 18.2 ps. Hold is +12.1 ps against +8.5 ps.
+The top's levels check looks for the tile's own run in the build folder,
+and the tile's record run had written elsewhere. The release run takes both
+in order. Try 6's top, before the clock leaf was sized up, failed the clocks
+check at 60.699 ps (26 of 7,016 pins over 60 ps at TT) and passed the rest.
+
+.. list-table:: Sign-off's figures against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - try 10
+   * - tile setup at SS, hold
+     - +28.9, +8.5 ps
+     - +18.2, +12.1 ps
+   * - top setup at SS, hold
+     - +19.4, +9.4 ps
+     - +35.8, +10.6 ps
+   * - top power (tiles at their workload power)
+     - 260.8 mW
+     - 266.7 mW
+   * - tile power (tile bench)
+     - 10.53 mW
+     - 10.78 mW
+
+The tile's worst setup falls by 10.7 ps, on the hop from `scan_in[0]` to the
+flop nearest it, which now opens the chain. The port's 0 ps hold requirement
+takes five hold buffers (141 ps) on that hop, and the 700 ps of its budget
+leave 18.2 ps. Without the new chain ends the estimate put the tile's hop
+from `scan_in[3]` 91.5 ps below 0.
 
 Not run
 -------
