@@ -50,9 +50,11 @@ measure.
 
 The router's timer counts switching neighbours only in an estimate of its
 own, which tools/README.rst describes with the settings that the hook makes.
-The estimate delays late edges and speeds early ones by each net's share of
-wire and by the nearby nets whose timing windows overlap, and it leaves
-slews as they are. It does not read the extracted coupling capacitance. Its
+By the router's help, the estimate delays late edges by each net's share of
+wire and by the nets around it whose timing windows meet them, and speeds
+early edges by that share, the input's slew and the gate alone, and it
+leaves slews as they are. The nets that it counts are not those one track
+away (run record top-crosstalk). It does not read the extracted coupling capacitance. Its
 figures were the same with the coupling capacitors extracted and with none.
 With the hook's other terms alone and no coupling, the timer gave exactly
 the figures of the flow's own timing, so the change in the tables below is
@@ -581,6 +583,51 @@ a path is that of its worst path to its endpoint, so an end with both a bus
 path and a short path counts once. The tile budgets were compared in func
 only, and at SS only. No fix was tried.
 
+Layout of release 1.3
+---------------------
+
+The routed levels of commit 4fe47b6, with the crosstalk cures of run record
+top-crosstalk, were read the same way (``make bus-crosstalk-all bus-coupling
+track-budget`` on the working build at 4 threads):
+
+::
+
+   longest coupled run: 89.1 um on M6, net _12393_ (bit of _12393_, over tiles, no tile pin) beside net _09512_,
+       y = 45.776 um, from 737.7 to 826.8 um
+   bus wire beside another net: 509754 um of 986015 um of straight wire (51.7%)
+
+.. list-table:: Worst slack (ps), endpoints below 0 and endpoints timed, with the estimate, layout of 4fe47b6
+   :header-rows: 1
+
+   * - reading
+     - setup at SS
+     - hold at FF
+     - hold at SS
+   * - top, func
+     - -24.7, 81 of 18,254
+     - +6.8, 0
+     - +15.2, 0
+   * - top, shift
+     - +4,060.1, 0 of 25,286
+     - +6.8, 0
+     - +15.2, 0
+   * - tile, func
+     - +13.1, 0 of 16,046
+     - +9.2, 0
+     - +29.2, 0
+   * - tile, shift
+     - +7,106.4, 0 of 24,026
+     - +9.2, 0
+     - +29.2, 0
+
+Without the estimate the same readings give the top +46.0 ps of setup and
++11.1 ps of hold, and the tile +26.9 and +11.8 ps. The longest coupled run
+fell from 94.1 to 89.1 um and the coupled share from 52.2% to 51.7%, since
+the cures changed no track. Over tile 7, 1,015 bus bits use 1,020 M6 tracks
+and 489 are free. The top's share of the tile port groups in its own timing
+is 525.8, 529.8, 603.3 and 587.6 ps without the estimate and 699.1, 712.2,
+724.3 and 668.1 ps with it, against 650, 550, 700 and 600 ps.
+
 Inputs that fail
 ----------------
 
@@ -606,7 +653,8 @@ an error and make's exit status 2:
 Not run
 -------
 
-No fix was tried. Planned repeaters, wider spacing or shields on the M6
+Up to release 1.2 no fix was tried (run record top-crosstalk has the cures
+since). Planned repeaters, wider spacing or shields on the M6
 buses, or the router's cure from global route on, are the usual ones, and
 the cure's cost is in run record cells-account. The estimate was not held to
 any crosstalk analysis with real aggressor alignment, and its setup figure
