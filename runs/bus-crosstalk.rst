@@ -618,7 +618,7 @@ track-budget`` on the working build at 4 threads):
    * - tile, shift
      - +7,106.4, 0 of 24,026
      - +9.2, 0
-     - +29.2, 0
+     - +28.4, 0
 
 Without the estimate the same readings give the top +46.0 ps of setup and
 +11.1 ps of hold, and the tile +26.9 and +11.8 ps. The longest coupled run
