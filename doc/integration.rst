@@ -9,14 +9,16 @@ far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
 Figures below name the run that made them. The views are those of release
-1.2. Its top carries planned repeaters on the long buses (Floorplan chapter,
-section "Repeaters", and run record top-repeaters) and holds 28,136 cells. It
-is built on the tile of run record tile-budgets (26,769 cells), which is
-unchanged since release 1.1. The figures of the top marked release-1.2 were
-read from the working build of commit 8f68e55, the layout that release 1.2's
-run rebuilds (run record release-1.2). The figures of the tile are those of
-release 1.1, written by the release run of commit a94a38a (run record
-release-1.1).
+1.3, whose layout changed at both levels against release 1.2. The repairs of
+the tile's global route and of both levels' ECO aim at the router's estimate
+of crosstalk (Floorplan chapter, section "Crosstalk", and run records
+top-crosstalk and bus-crosstalk). The top's scan chains start in the west
+strip and end in the west stage, and the tile's start and end beside its scan
+pins (section "Scan"). The top's flow repairs hold from `scan_en`, and its
+ECO sizes up a clock leaf whose registers see more than 70 ps of clock slew
+at SS. The tile holds 28,620 cells and the top 27,452. The figures marked release-1.3 were read from the working build of
+commit 4fe47b6, the layout that release 1.3's run rebuilds (run record
+release-1.3). Figures that stay those of an earlier layout say so.
 
 Views
 -----
@@ -242,8 +244,8 @@ Clock
 
 `clk` is on the south edge at x = 714.256 um, beside the `res_` pins. In the
 `func` mode it runs at 937.5 ps with `scan_en` low, and in the `shift` mode at
-10 ns with `scan_en` high. Its pin capacitance is about 12 fF in the models
-of release-1.2.
+10 ns with `scan_en` high. Its pin capacitance is about 13 fF in the models
+of release-1.3.
 
 The port budgets below count from the mean clock arrival at the macro's own
 registers, not from the clock pin. The NPU's tree must therefore reach `clk`
@@ -259,19 +261,21 @@ so a timing run of the NPU with the models accounts for it.
      - clock tree path in the Liberty model, least and greatest
      - mean arrival at the top's own registers
    * - SS, 0.63 V, 100 C
-     - 513.0 ps, 608.3 ps
-     - 607.0 ps
+     - 530.5 ps, 622.4 ps
+     - 626.3 ps
    * - TT, 0.70 V, 25 C
-     - 387.8 ps, 461.7 ps
-     - 458.2 ps
+     - 402.7 ps, 468.0 ps
+     - 469.5 ps
    * - FF, 0.77 V, 0 C
-     - 313.2 ps, 379.1 ps
-     - 374.1 ps
+     - 327.3 ps, 379.7 ps
+     - 381.0 ps
 
 The clock tree paths are read from the hand-off Liberty models, and the mean
-arrivals are the top's sign-off figures, both from release-1.2.
-The paths grow by about 42 ps (rising) at SS when the clock slew at the pin
-reaches 300 ps, which is the pin's limit.
+arrivals are the top's sign-off figures, both from release-1.3. The mean
+arrivals are taken with `clk` driven by a BUFx4_ASAP7_75t_R, as the
+constraints drive it, so they can lie above the greatest path at 0 ps. The
+paths grow by about 41 ps (rising) at SS when the clock slew at the pin
+reaches 298 ps, which is the pin's limit.
 
 Reset
 -----
@@ -309,7 +313,7 @@ counted from the mean clock arrival at the macro's registers. The least delay
 is 0 on every port but `scan_en`, so the NPU may change any other input at
 that mean arrival. The macro was timed with every input driven by a
 BUFx4_ASAP7_75t_R and with the output loads below. The pin capacitances are
-the largest of each port at SS in the Liberty model of release-1.2.
+the largest of each port at SS in the Liberty model of release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -325,25 +329,25 @@ the largest of each port at SS in the Liberty model of release-1.2.
      - 375 ps
      - 2.5 ns
      - 4 fF
-     - 0.5 to 1.2 fF (bus bits), 3.4 fF (`kv_valid`)
+     - 0.6 to 1.5 fF (bus bits), 0.8 fF (`kv_valid`)
    * - `res_valid`, `res_data`, `res_last`, `res_ready`
      - vector unit, south
      - 420 ps
      - 2.5 ns
      - 4 fF
-     - 8.5 fF (`res_ready`)
+     - 7.8 fF (`res_ready`)
    * - `seq_enable`, `seq_busy`, `seq_done`, `seq_error`, `rst_n`
      - NPU sequencer, west
      - 500 ps
      - 2.5 ns
      - 10 fF
-     - 0.9 fF (`seq_enable`), 2.5 fF (`rst_n`)
+     - 0.8 fF (`seq_enable`), 2.7 fF (`rst_n`)
    * - `scan_en`, `scan_in`, `scan_out`
      - test
      - 500 ps
      - 2.5 ns
      - 4 fF
-     - 4.3 fF (`scan_en`), 1.4 to 2.5 fF (`scan_in`)
+     - 3.0 fF (`scan_en`), 0.7 to 5.6 fF (`scan_in`)
 
 The unwired pins `kv_side[63:48]` show 0.01 fF.
 
@@ -352,18 +356,20 @@ of every edge, in both modes. A tester changes it only between shift and
 capture and holds it for many cycles, so the hold time costs nothing. The port
 reaches the scan enable of every flop and the test enable of every clock gate
 through its own buffer tree, and the flops nearest the port, at the west end,
-take it soonest. With `scan_en` changing at the mean arrival, the worst of
-these paths (into the scan enable of `u_west_strip.rst_stage1_n`) misses hold
-by 7.2 ps at FF and keeps 4.3 ps at SS on the layout of release 1.2. Flat
-timing's constraints count the port from a register picked among the tiles'
-registers as well, which is clocked earlier, and read the path as -10.5 ps at
-FF and -11.3 ps at SS. The router's estimate of crosstalk takes up to 9.6 ps
-from the top's hold paths (run record bus-crosstalk), so the port needs about
-21 ps on the worse reading. The layout flow does not time paths from the port,
-and its repair will not keep this one on a later layout, so the hold time is
-set at about twice that need. Sign-off holds `scan_en` constant in each mode
-and does not time it either. Flat timing checks the hold time in `shift` at SS
-and FF (run record checks-flat-timing).
+take it soonest. The hold time was set on the layout of release 1.2, where
+the layout flow did not time paths from the port and the worst of them, into
+the scan enable of `u_west_strip.rst_stage1_n`, read -11.3 ps at SS in flat
+timing. The router's estimate of crosstalk took up to 9.6 ps more, so the
+hold time was set at about twice the 21 ps that the path needed. Since
+release 1.3 the flow repairs hold from the port, with the port changing at
+the mean arrival. Read so in `shift`, the router's estimate leaves every hold
+path of the top at least 6.8 ps at FF and 15.2 ps at SS in release-1.3.
+Sign-off holds `scan_en` constant in each mode and does not time it. Flat
+timing checks the hold time in `shift` at SS and FF (run record
+checks-flat-timing). In release-1.3 the worst path from the port, still into
+the scan enable of `u_west_strip.rst_stage1_n`, keeps +90.8 ps at FF and
++172.4 ps at SS with the port held 40 ps, and +56.7 ps and +124.1 ps with the
+port changing as the constraints count it.
 
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
@@ -424,10 +430,10 @@ held at the supply over its whole length.
 Sign-off's power check simulates the engine bench's workload run on the
 routed top's netlist and annotates every pin of the top from it. A tile
 counts as the hard macro that its Liberty model describes, at the power that
-the sign-off configuration gives it (`macro_mw`). That figure is 14.56 mW,
+the sign-off configuration gives it (`macro_mw`). That figure is 14.92 mW,
 the mean tile of the workload analysis (run record power-workload), because
 the tile's own sign-off measures its bench's directed run, which draws
-10.53 mW.
+10.78 mW in release-1.3.
 
 .. list-table:: Current and static drop, TT, 0.70 V
    :header-rows: 1
@@ -436,40 +442,40 @@ the tile's own sign-off measures its bench's directed run, which draws
      - value
      - source
    * - power of the macro
-     - 260.8 mW, of which 233.0 mW in the 16 tiles at 14.56 mW each
-     - the top's sign-off in release-1.2
+     - 266.7 mW, of which 238.7 mW in the 16 tiles at 14.92 mW each
+     - the top's sign-off in release-1.3
    * - current per rail
-     - 372.6 mA
+     - 381.0 mA
      - the power over 0.70 V, and the sum over the straps
    * - current per strap
-     - VDD 4.57 to 8.29 mA, VSS 4.79 to 8.29 mA, mean 5.65 mA
+     - VDD 4.69 to 8.41 mA, VSS 4.89 to 8.40 mA, mean 5.77 mA
      - vias into each strap in the IR step of the top's sign-off in
-       release-1.2, summed by checks/view_pin_table.py --currents
+       release-1.3, summed by checks/view_pin_table.py --currents
    * - straps that draw the most
-     - over the central region, 8.29 mA at x = 727.56 um (VDD) and 8.29 mA at
+     - over the central region, 8.41 mA at x = 727.56 um (VDD) and 8.40 mA at
        x = 724.96 um (VSS)
      - as above
    * - static drop of the top's grid
-     - VDD 1.71% (11.9 mV), VSS 1.56% (10.9 mV)
-     - the top's sign-off in release-1.2
+     - VDD 1.75% (12.2 mV), VSS 1.59% (11.2 mV)
+     - the top's sign-off in release-1.3
    * - static drop within a tile
-     - VDD 0.28% (1.9 mV), VSS 0.23% (1.6 mV)
-     - the tile's sign-off in release-1.1, at the tile's own 10.53 mW
+     - VDD 0.25% (1.7 mV), VSS 0.20% (1.4 mV)
+     - the tile's sign-off in release-1.3, at the tile's own 10.78 mW
    * - drop of both levels
-     - VDD 1.98%, VSS 1.79%
+     - VDD 1.99%, VSS 1.80%
      - the sum of the two (checks/ir_sum.py, as ``make check-ir-sum`` runs
        it), against the specification's 3% per rail
 
 The specification's 3% per rail counts from the M9 straps and is shared
 between the top (2.6%) and the tile (0.4%), so the shares leave nothing for
-the NPU grid. Measured, the macro leaves 1.02% of VDD (7.1 mV) and 1.21% of
-VSS (8.5 mV). Note that the tile's drop was taken at its directed run's
-10.53 mW. Scaled to the workload's 14.56 mW it would be about 0.38% on VDD
-and 0.32% on VSS, still within the tile's share, and would leave about 0.91%
+the NPU grid. Measured, the macro leaves 1.01% of VDD (7.1 mV) and 1.20% of
+VSS (8.4 mV). Note that the tile's drop was taken at its directed run's
+10.78 mW. Scaled to the workload's 14.92 mW it would be about 0.34% on VDD
+and 0.28% on VSS, still within the tile's share, and would leave about 0.91%
 of VDD (6.4 mV) and 1.12% of VSS (7.9 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
-.. list-table:: Power at TT in steady traffic, from the workload analysis of the release 1.2 layout (mW)
+.. list-table:: Power at TT in steady traffic, from the workload analysis of the layout of commit 17016ae (mW)
    :header-rows: 1
 
    * - level
@@ -478,40 +484,44 @@ straps adds to these figures and must come from the NPU's own budget.
      - leakage
      - total
    * - tile, mean of 16
-     - 8.62
-     - 5.86
-     - 0.04
-     - 14.53
+     - 8.96
+     - 5.90
+     - 0.07
+     - 14.92
    * - top cells and wires
-     - 13.36
-     - 14.77
+     - 13.56
+     - 14.72
      - 0.04
-     - 28.18
+     - 28.31
    * - macro
-     - 151.35
-     - 108.52
-     - 0.71
-     - 260.57
+     - 156.86
+     - 109.05
+     - 1.13
+     - 267.05
 
 The workload analysis (``make power-workload``) annotates every net of both
 routed netlists from one pass period of the workload. It ran on the working
-build of commit 8f68e55, whose top is that of the release run (run record
-release-1.2), and the tiles range from 14.20 to 14.72 mW. Of the top's
-28.18 mW, the planned repeaters draw 8.13 mW and other buffers 4.14 mW. The
-14.56 mW that the top's sign-off gives each tile lies 0.2% above the tiles'
-mean, on the safe side.
+build of commit 17016ae (run record power-workload). Its tile has the same
+cell count as release 1.3's, from the same flow, and its top differs from
+release 1.3's only in the size of one clock buffer. It was not run again on
+the layout of release 1.3. The tiles range from 14.58 to 15.14 mW. Of the
+top's 28.31 mW, the planned repeaters draw 8.13 mW and the clock tree
+3.52 mW. The 14.92 mW that the top's sign-off gives each tile is the tiles'
+mean.
 
 Scan
 ----
 
 Every flop of the macro is a scan flop, and there are eight chains, from
 `scan_in[c]` to `scan_out[c]` at the west end. The top's flops are stitched
-by clock gate in blocks of about 50 flops, in place order. Chain c runs east
-from its scan input through its share of these blocks and the four chains of
-tile 2c, and comes back west through more blocks and the four chains of tile
-2c + 1. It ends on a flop of the west strip. A lockup latch follows each tile
-on the chain and adds no cycle. The Floorplan chapter, section "Scan", gives
-the order.
+by clock gate in blocks of about 50 flops, in place order. Chain c starts on
+the flop of the west strip nearest its scan input, runs east through its
+share of these blocks and the four chains of tile 2c, and comes back west
+through more blocks and the four chains of tile 2c + 1. It ends on the
+register of the west stage nearest its scan output. Every tile chain starts
+and ends on the flops nearest its own scan pins. A lockup latch follows each
+tile on the chain and adds no cycle. The Floorplan chapter, both sections
+"Scan", gives the order.
 
 .. list-table::
    :header-rows: 1
@@ -524,14 +534,25 @@ the order.
      - 15,868 of two tiles (tile chains of 1,983, 1,984, 1,983 and 1,984
        flops) and the top's share below
    * - top flops on chains 0 to 7
-     - 938, 861, 859, 872, 893, 859, 859 and 859 (7,000 in all)
+     - 936, 860, 860, 878, 884, 860, 860 and 862 (7,000 in all)
    * - chain lengths, chains 0 to 7
-     - 16,806, 16,729, 16,727, 16,740, 16,761, 16,727, 16,727 and 16,727
+     - 16,804, 16,728, 16,728, 16,746, 16,752, 16,728, 16,728 and 16,730
    * - flops in all
      - 133,944
+   * - first flop, chains 0 to 7
+     - `seq_error`, `seq_done`, `seq_busy`, `rst_copy4_n`, `rst_copy3_n`,
+       `rst_copy2_n`, `rst_stage1_n` and `enable` of `u_west_strip`
+   * - last flop, chains 0 to 7
+     - `return_data` bits 5, 24, 42, 62, 81, 99, 118 and 127 of
+       `u_west_stage.u_stage`
+   * - first and last flop, tile chains 0 to 3
+     - in `u_accumulator.g_lane[0].u_lane`, from `g_row[3].accumulator[31]`
+       to `g_row[1].flag`, `g_row[0].flag` to `g_row[2].flag`,
+       `g_row[2].accumulator[31]` to `g_row[3].flag`, and
+       `g_row[1].accumulator[31]` to `g_row[0].accumulator[31]`
    * - polarity
-     - chains 0 and 3 do not invert and the other six do, because the scan
-       flops drive only QN and only chains 0 and 3 have an even length
+     - no chain inverts, because the scan flops drive only QN and all eight
+       chains have an even length
    * - shift
      - `scan_en` high, `clk` at 10 ns, timed at SS and FF
    * - capture
@@ -542,11 +563,13 @@ so every flop shifts on every clock edge while it is high. The shift does not
 depend on `rst_n` or on any functional input, which the scan flush leaves
 unknown. A shift leaves the engine in an arbitrary state, so a reset must
 follow before functional use. In the `func` mode `scan_en` must be held low.
-The chain lengths are those that the top's placement stitched in
-release-1.2. The scan flush (the bench of run record checks-scan) shifted
-through all eight chains of the release-1.2 netlists with those lengths and
-polarities and gave SCAN PASS. No test patterns have been generated and no
-fault coverage has been measured.
+The chain lengths, ends and polarities were traced through the routed
+netlists of release-1.3, and the lengths agree with those that the top's
+placement stitched. The scan flush (the bench of run record checks-scan)
+shifted through all eight chains of the release 1.3 netlists with those
+lengths and polarities and gave SCAN PASS, as it did through the tile's four
+chains alone. No test patterns have been generated and no fault coverage has
+been measured.
 
 Status
 ------
@@ -558,46 +581,48 @@ Status
      - state
      - run record
    * - `attn_tile`
-     - SIGNOFF PASS, 28 checks pass
-     - release-1.1
+     - SIGNOFF PASS on the working build, 27 checks pass. The release run's
+       verdict is (release run)
+     - release-1.3
    * - `sanderling_attn`
-     - SIGNOFF PASS with ``--release``, 30 checks pass
-     - release-1.2
+     - on the working build every check passes but levels, which found no
+       run of the tile in the same folder (28 checks pass). The release run's
+       verdict is (release run)
+     - release-1.3
    * - static IR drop of both levels
-     - passes, VDD 1.98% and VSS 1.79% against 3%
-     - release-1.2, release-1.1
+     - passes, VDD 1.99% and VSS 1.80% against 3%
+     - release-1.3
    * - flat timing across the levels
      - passes in both modes at SS and FF, every net annotated, least hold
-       +33.9 ps at FF and least setup +140.8 ps at SS across a tile's edge,
-       and with `scan_en` held 40 ps its least hold in `shift` is +32.8 ps at
-       FF and +44.3 ps at SS
-     - release-1.2, checks-flat-timing
+       +40.6 ps at FF and least setup +194.3 ps at SS across a tile's edge,
+       and with `scan_en` held 40 ps its least hold in `shift` is +90.8 ps at
+       FF and +172.4 ps at SS
+     - release-1.3, checks-flat-timing
    * - top's views against each other and the frozen die
-     - passes on the release 1.2 views (LEF against GDS, ports of the LEF and
-       the Liberty models, and the tables of this chapter)
-     - release-1.2
+     - the pin and supply tables of this chapter match the release 1.3 LEF
+       (checks/view_pin_table.py --check). LEF against GDS and the ports of
+       the LEF and the Liberty models (release run)
+     - release-1.3
    * - scan flush of both levels
-     - passes on all chains of the release 1.2 netlists
-     - release-1.2
+     - passes on all chains of the release 1.3 netlists
+     - release-1.3
    * - top's Liberty models against flat timing
-     - passes at SS and FF, within 1.4 ps on every port group (`seq_busy`
-       setup at SS), against a tolerance of 10 ps
-     - release-1.2, checks-views-timing
-   * - tile's port budgets
-     - passes, the top keeps every budget at the tile's pins at SS, the
-       unload most narrowly (548.1 ps against 550 ps, at `ul_data` of tile
-       10), and the broadcast 431.6 ps against 650 ps
-     - release-1.2, checks-views-timing
-   * - crosstalk on the top's buses
-     - not analyzed by sign-off. The longest run of one bus net beside
-       another net is 94.1 um on M6, and 52.2% of the bus wire has a
-       neighbour one track away. The layout tool's estimate of switching
-       neighbours, which is not a sign-off figure, gives setup -156.6 ps at
-       SS (127 endpoints below 0) and hold +4.1 ps at FF
-     - release-1.2, with the checks of bus-crosstalk
+     - (release run), against a tolerance of 10 ps
+     - release-1.3, checks-views-timing
+   * - tile's port budgets in flat timing
+     - (release run)
+     - release-1.3, checks-views-timing
+   * - crosstalk
+     - not analyzed by sign-off. The router's estimate, which is not a
+       sign-off figure, misses setup on the top in `func` and meets the rest
+       (table below). The longest run of one bus net beside another net is
+       89.1 um on M6, and 51.7% of the bus wire has a neighbour one track
+       away. The pending item ``crosstalk`` stands for it
+     - release-1.3, with the checks of bus-crosstalk, top-crosstalk
    * - cell count
-     - open, 456,440 cells routed against about 430,000 (top 28,136)
-     - top-repeaters, tile-budgets
+     - open, 485,372 cells routed at 16 tiles against about 430,000 (top
+       27,452, tile 28,620)
+     - release-1.3, cells-account
    * - reset reach and mutant survivors
      - open, 16 of 32 removed resets show at no port, and mutants survive
        the benches in three rows of the pending list
@@ -605,9 +630,68 @@ Status
        ``mutant-tile-valid-resets``)
      - checks-reset, bench-mutants
 
-The tile is that of release 1.1, whose release run signed off both levels
-from a clean checkout of commit a94a38a. The items marked open above stand
-in ``signoff/pending`` with their figures, as the README lists them.
-Neither the Liberty models nor sign-off count crosstalk. The crosstalk row
-was measured on the release 1.2 layout by the checks of run record
-bus-crosstalk (``make bus-coupling`` and ``make bus-crosstalk``).
+.. list-table:: Router's estimate of crosstalk, worst slack (ps) and endpoints below 0, release-1.3
+   :header-rows: 1
+
+   * - level and mode
+     - endpoints timed
+     - setup at SS
+     - hold at FF
+     - hold at SS
+   * - top, `func`
+     - 18,254
+     - -24.7, 81
+     - +6.8, 0
+     - +15.2, 0
+   * - top, `shift`
+     - 25,286
+     - +4,060.1, 0
+     - +6.8, 0
+     - +15.2, 0
+   * - tile, `func`
+     - 16,046
+     - +13.1, 0
+     - +9.2, 0
+     - +29.2, 0
+   * - tile, `shift`
+     - 24,026
+     - +7,106.4, 0
+     - +9.2, 0
+     - +28.4, 0
+
+The top's share of each tile port group is read at SS in the top's own
+timing, from each tile's mean clock arrival by its view, as the tile budget
+cross-check reads it in flat timing. `scan_en` is constant in `func` and is
+not timed.
+
+.. list-table:: Top's share of the tile port groups at SS (ps), release-1.3
+   :header-rows: 1
+
+   * - group
+     - budget
+     - without the estimate
+     - with the estimate
+   * - `bc_*`, `rst_n`
+     - 650
+     - 525.8
+     - 699.1 (tile 4 `bc_key[53]`)
+   * - `ul_*`
+     - 550
+     - 529.8
+     - 712.2 (tile 11 `ul_data[117]`)
+   * - `scan_in*`
+     - 700
+     - 603.3
+     - 724.3 (tile 10 `scan_in[0]`)
+   * - `scan_out*`
+     - 600
+     - 587.6
+     - 668.1 (tile 9 `scan_out[3]`)
+
+Without the estimate the top keeps every budget. With it every group is over
+its budget, which the budgets, split for sign-off's timing, do not allow for
+(Floorplan chapter, section "Crosstalk"). The items marked open above, and
+crosstalk, stand in ``signoff/pending`` with their figures, as the README
+lists them. Neither the Liberty models nor sign-off count crosstalk. The
+crosstalk figures were read on the layout of release 1.3 by the checks of run
+record bus-crosstalk (``make bus-coupling`` and ``make bus-crosstalk-all``).
