@@ -259,9 +259,10 @@ The bench runs named below pass on the RTL as committed with the benches.
      - The top's share of every tile port group is read with the estimate in
        the top's own timing and held to 650, 550, 700 and 600 ps at SS.
      - ``make bus-crosstalk-all`` on the routed top (run record
-       top-crosstalk). Not met: with the estimate the top takes 699.2,
-       713.3, 724.3 and 669.0 ps, without it 525.8, 530.8, 603.3 and 588.5 ps
-       in its own timing. Pending item crosstalk.
+       top-crosstalk, layout of 4fe47b6). Not met: with the estimate the top
+       takes 699.1, 712.2, 724.3 and 668.1 ps, without it 525.8, 529.8,
+       603.3 and 587.6 ps in its own timing (flat timing without it: 528.6,
+       527.0, 605.9 and 583.9 ps). Pending item crosstalk.
    * - DR-21
      - serious
      - The shift constraints hold `scan_en` at 1, so the gated registers and
@@ -273,7 +274,7 @@ The bench runs named below pass on the RTL as committed with the benches.
        all its paths.
      - ``make bus-crosstalk-all``, four readings with their endpoint counts
        (run records bus-crosstalk and top-crosstalk). Hold in shift with the
-       estimate: top +7.9 ps at FF (25,286 ends timed), tile +9.2 ps (24,026).
+       estimate: top +6.8 ps at FF (25,286 ends timed), tile +9.2 ps (24,026).
    * - DR-22
      - serious
      - Over tiles 7 and 8 about 1,030 bus bits meet about 1,525 M6 tracks left
@@ -295,7 +296,7 @@ The bench runs named below pass on the RTL as committed with the benches.
      - The router's description is quoted and tools/README.rst corrected, and
        each class has its setup cure and its hold cure (Floorplan chapter,
        section Crosstalk). Hold is repaired under the estimate.
-     - Hold with the estimate before and after: top +4.1 to +7.9 ps at FF,
+     - Hold with the estimate before and after: top +4.1 to +6.8 ps at FF,
        tile -13.0 to +9.2 ps (run record top-crosstalk).
    * - DR-24
      - serious
