@@ -139,8 +139,9 @@ every 25 um in alternate rows, with end caps at both ends of every row.
 .. figure:: figures/tile_route.png
    :width: 240
 
-   The routed tile (release run of commit a94a38a (run record release-1.1)),
-   73.6 x 105.3 um, with its 16 lane columns lit.
+   The routed tile (layout of commit 4fe47b6, which the release 1.3 run
+   rebuilds (run record release-1.3)), 73.6 x 105.3 um, with its 16 lane
+   columns lit.
 
 Scan
 ~~~~
@@ -225,8 +226,8 @@ top-floorplan.
 .. figure:: figures/top_route_west.png
    :width: 480
 
-   The west end of the routed top (layout of commit 8f68e55, which the
-   release 1.2 run rebuilds (run record release-1.2)): the west strip, tiles 0 to 3 and their channels,
+   The west end of the routed top (layout of commit 4fe47b6, which the
+   release 1.3 run rebuilds (run record release-1.3)): the west strip, tiles 0 to 3 and their channels,
    with the M5 to M7 signal wires.
 
 The regions are inclusive. The west stage stands in tile 3's channel and the
@@ -322,7 +323,7 @@ corner. flow/top/repeater_spacing.py prints the derivation:
    :width: 600
 
    Tiles 5 to 7 with their channels and the west part of the centre, routed
-   (layout of commit 8f68e55 (run record release-1.2)), with the plan's
+   (layout of commit 4fe47b6 (run record release-1.3)), with the plan's
    repeaters lit. The repeaters' places shift from row to row across each
    channel, and tile 7's channel, next to the centre, holds none.
 
@@ -426,8 +427,9 @@ A shield or an empty track beside each merge and return bit takes 378 of the
    4fe47b6 (run record top-crosstalk): source buses green, near cyan, merge
    magenta, return red, the M6 straps wide. The cures lie in the cells that
    drive these wires, so the tracks keep the order and spacing of release
-   1.2 (1,015 bus bits on 1,020 tracks, 489 free). The cure of every class therefore lies
-in the stages themselves:
+   1.2 (1,015 bus bits on 1,020 tracks, 489 free).
+
+The cure of every class therefore lies in the stages themselves:
 
 .. list-table:: Cure of each class
    :header-rows: 1
@@ -505,8 +507,8 @@ lands.
 
    Static drop on VSS at the cells of the routed top with the M7 pairs beside
    the tiles, at the power of sign-off's ir step on the layout of commit
-   8f68e55 (run record release-1.2), 1.56% worst, drawn by ``make
-   ir-map-top``.
+   4fe47b6 (run record release-1.3), 1.59% worst by the flow's own analysis,
+   drawn by ``make ir-map-top``.
 
 Scan
 ~~~~

@@ -581,13 +581,12 @@ Status
      - state
      - run record
    * - `attn_tile`
-     - SIGNOFF PASS on the working build, 27 checks pass. The release run's
-       verdict is (release run)
+     - SIGNOFF PASS in the release run, 28 checks pass, and SIGNOFF PASS
+       with ``--release``
      - release-1.3
    * - `sanderling_attn`
-     - on the working build every check passes but levels, which found no
-       run of the tile in the same folder (28 checks pass). The release run's
-       verdict is (release run)
+     - SIGNOFF PASS in the release run, 30 checks pass with the lock and the
+       record compared, and SIGNOFF PASS with ``--release``
      - release-1.3
    * - static IR drop of both levels
      - passes, VDD 1.99% and VSS 1.80% against 3%
@@ -600,17 +599,19 @@ Status
      - release-1.3, checks-flat-timing
    * - top's views against each other and the frozen die
      - the pin and supply tables of this chapter match the release 1.3 LEF
-       (checks/view_pin_table.py --check). LEF against GDS and the ports of
-       the LEF and the Liberty models (release run)
+       (checks/view_pin_table.py --check), and the LEF agrees with the GDS
+       and with the Liberty models' ports
      - release-1.3
    * - scan flush of both levels
      - passes on all chains of the release 1.3 netlists
      - release-1.3
    * - top's Liberty models against flat timing
-     - (release run), against a tolerance of 10 ps
+     - pass at SS and FF, worst gap 1.2 ps (`res_data[29]` setup at SS),
+       against a tolerance of 10 ps
      - release-1.3, checks-views-timing
    * - tile's port budgets in flat timing
-     - (release run)
+     - pass at SS: broadcast and reset 528.6 ps of 650, unload 527.0 of 550,
+       scan in 605.9 of 700, scan out 583.9 of 600
      - release-1.3, checks-views-timing
    * - crosstalk
      - not analyzed by sign-off. The router's estimate, which is not a

@@ -302,12 +302,22 @@ dash means that the stage did not reach the figure.
      - both levels, ten tries of the crosstalk cures with ``handoff`` and ``bus-crosstalk-all``, the last with a whole sign-off of each level with --record
      - 4fe47b6
      - SIGNOFF PASS at both levels; the router's estimate of crosstalk at -24.7 ps setup on the top (81 ends), met on the tile and for hold
-     - tile +18.2, top (sign-off)
+     - tile +18.2, top +35.8
      - 0
-     - tile +12.1, top (sign-off)
+     - tile +12.1, top +10.6
      - -
      - 0
-     - tile 5,035.5, top (sign-off)
+     - tile 5,035.5, top 4,360.3
+   * - :doc:`release-1.3`
+     - both levels, ``make signoff`` from a clean checkout, then --release
+     - ce937f4
+     - SIGNOFF PASS at both levels, every own script passing
+     - tile +18.2, top +35.8
+     - 0
+     - tile +12.1, top +10.6
+     - -
+     - 0
+     - tile 5,035.5, top 4,360.3
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
