@@ -475,7 +475,7 @@ and 0.28% on VSS, still within the tile's share, and would leave about 0.91%
 of VDD (6.4 mV) and 1.12% of VSS (7.9 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
-.. list-table:: Power at TT in steady traffic, from the workload analysis of the layout of commit 17016ae (mW)
+.. list-table:: Power at TT in steady traffic, from the workload analysis of release 1.3's layout (mW)
    :header-rows: 1
 
    * - level
@@ -492,7 +492,7 @@ straps adds to these figures and must come from the NPU's own budget.
      - 13.56
      - 14.72
      - 0.04
-     - 28.31
+     - 28.32
    * - macro
      - 156.86
      - 109.05
@@ -501,12 +501,10 @@ straps adds to these figures and must come from the NPU's own budget.
 
 The workload analysis (``make power-workload``) annotates every net of both
 routed netlists from one pass period of the workload. It ran on the working
-build of commit 17016ae (run record power-workload). Its tile has the same
-cell count as release 1.3's, from the same flow, and its top differs from
-release 1.3's only in the size of one clock buffer. It was not run again on
-the layout of release 1.3. The tiles range from 14.58 to 15.14 mW. Of the
-top's 28.31 mW, the planned repeaters draw 8.13 mW and the clock tree
-3.52 mW. The 14.92 mW that the top's sign-off gives each tile is the tiles'
+build of commit bb6cc83, whose flow and layout are those of release 1.3
+(run record power-workload, section "Rerun on the release 1.3 layout"). The
+tiles range from 14.58 to 15.14 mW. Of the top's 28.32 mW, the planned
+repeaters draw 8.13 mW and the clock tree 3.52 mW. The 14.92 mW that the top's sign-off gives each tile is the tiles'
 mean.
 
 Scan

@@ -318,6 +318,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 5,035.5, top 4,360.3
+   * - :doc:`release-1.3`, section "Sign-off 1.6d"
+     - both levels, ``make signoff`` from an empty build with sign-off 1.6d, then --release
+     - bb6cc83
+     - SIGNOFF PASS at both levels, records equal, every own script passing
+     - tile +18.2, top +35.8
+     - 0
+     - tile +12.1, top +10.6
+     - -
+     - 0
+     - tile 5,035.5, top 4,360.3
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

@@ -348,3 +348,37 @@ and now gives it the new mean, 14.92 mW (commit 4fe47b6), so that sign-off's
 drop of the top is taken at the new tile's power. Sign-off was not run on
 the layout of 17016ae, the power of the cells that the repairs resized is not
 separated from the rest, and only TT was analysed.
+
+Rerun on the release 1.3 layout
+-------------------------------
+
+``make power-workload THREADS=4``, with the lists of added cells that ``make
+account`` wrote on the same build, ran on the working build of commit
+bb6cc83, rebuilt from an empty build folder by ``make signoff THREADS=4``.
+Its flow is that of release 1.3 (commit ce937f4); the commits between them
+change only documents, pictures and the pending list. This build's sign-off
+figures equal those of runs/signoff.csv (sign-off's record check passed at
+both levels). The analysis took 7 minutes 7 seconds.
+
+::
+
+   mW                       dynamic  internal switching   leakage     total
+   tile mean                 14.853     8.957     5.896    0.0684    14.921
+   16 tiles                 237.641   143.305    94.335    1.0938   238.735
+   top cells and wires       28.277    13.559    14.718    0.0392    28.316
+   macro                    265.918   156.865   109.053    1.1330   267.051
+
+   top repeaters: 6409 cells, 8.133 mW
+   top other buffers: 1434 cells, 0.221 mW
+   top hold cells: 2416 cells, 0.586 mW
+   top clock: 378 cells, 3.521 mW
+   top registers: 7016 cells, 11.015 mW
+   top logic: 9799 cells, 4.837 mW
+   top crosstalk repairs: 526 cells, 0.128 mW
+
+The tiles give the same figures as on the layout of 17016ae, cell for cell
+and kind for kind. The top draws 3 uW more (28.316 against 28.313 mW), in its
+clock tree (3.521 against 3.517 mW), where the release's ECO sized up one
+clock leaf buffer, and the macro 267.051 mW against 267.048 mW. The figures
+of release 1.3 are therefore those of this rerun; rounded to 0.1 mW they do
+not change. Only TT was analysed.

@@ -101,13 +101,47 @@ keeps 121 ps.
 
 Continuous integration (.ci/run with an empty environment and HOME) passed
 from a clean clone of dd64485, whose flow is that of ce937f4, in 10 minutes
-0 seconds.
+0 seconds, and from a clean clone of 9e464f2, the commit that records this
+release, in 7 minutes 57 seconds.
+
+Sign-off 1.6d
+-------------
+
+The machine's sign-off command was renewed to version 1.6d after the release
+run. Its help on closing now asks that a partition's timing views be written
+one corner a session, since with several corners loaded the fast view gets
+the slow corner's clock to output; the tile's views and the top's stand-in
+models are already written so, one corner a session and without driving
+cells (flow/tile/views.tcl, flow/top/model.tcl). The working build was then
+made again from an empty build folder at commit bb6cc83, whose flow is that
+of ce937f4 (the commits between them change documents, pictures and the
+pending list), with ``make signoff THREADS=4``. It ended with status 0 in
+115 minutes 33 seconds, with the release runs, the cell account and the
+workload analysis running beside it::
+
+   signoff 1.6d: attn_tile (block, asap7)
+   SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff 1.6d: sanderling_attn (block, asap7)
+   SIGNOFF PASS sanderling_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed (14 and 16 items), so the figures equal those of
+runs/signoff.csv: tile setup +18.2 ps and hold +12.1 ps, top setup +35.8 ps
+and hold +10.6 ps, top power 266.73 mW. ``signoff run --release`` on each
+level's databases of that build gave the same two verdicts. Every target of
+``make signoff-checks`` passed again with the figures of the table above
+(flat timing, hold from `scan_en` +90.8 ps against 40 ps, model within 1.2 ps
+of flat timing, the tile budgets 528.6, 527.0, 605.9 and 583.9 ps, drop sums
+1.99% and 1.80%, SLVT 7.98% of 485,372 cells). The help of 1.6d lists no
+check, limit or setting that times coupling, so the pending item crosstalk
+stays with its reason starting "tool:".
 
 Not run
 -------
 
 The router's estimate of crosstalk is not a sign-off figure and misses the
-top's setup (pending item crosstalk). Workload power was measured on the
-layout of 17016ae, whose tile is that of this release and whose top differs
-by one clock buffer (267.0 mW, run record power-workload), and not again on
-the release's databases.
+top's setup (pending item crosstalk). The workload power of 267.0 mW was
+measured on the layout of 17016ae and again on the rebuild at bb6cc83 (run
+record power-workload); the release run's own databases were not analysed.
+The DEFs of the rebuild at bb6cc83 were not compared byte for byte with the
+release run's, whose build folder no longer exists; the record checks compare
+their figures.
