@@ -102,7 +102,8 @@ keeps 121 ps.
 Continuous integration (.ci/run with an empty environment and HOME) passed
 from a clean clone of dd64485, whose flow is that of ce937f4, in 10 minutes
 0 seconds, and from a clean clone of 9e464f2, the commit that records this
-release, in 7 minutes 57 seconds.
+release, in 7 minutes 57 seconds, and from a clean clone of 44d34f5, which
+records the check under sign-off 1.6d below, in 7 minutes 30 seconds.
 
 Sign-off 1.6d
 -------------
