@@ -537,3 +537,210 @@ built, neighbours in a chain lay 16 flops apart and needed 4,134 hold
 buffers (run record cells-account). A lockup latch follows each tile on
 its chain, halfway from the tile's scan pins to the next element, so the hop
 out of the tile holds across the skew between the tile and the top.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from their first layout, so that a later fix
+of function can be made in metal alone, with the base layers of both levels
+unchanged. The spares stand in clusters, each holding every kind, on a grid
+that puts every cell of a level near a cluster.
+
+Kinds
+~~~~~
+
+The kinds follow from the fixes that the design could plausibly need after
+tape-out, unit by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plausible fix
+     - gates and registers it takes
+   * - packet decode
+     - a field compared or checked once more, a beat kind decoded anew
+     - XOR or XNOR for each compared bit, NAND, NOR, AOI21 or OAI21 to join
+       the result into a valid or error term
+   * - result link and unload
+     - a flag on the result beat set or cleared in one more case, a flag
+       retimed by one cycle
+     - AOI21 or OAI21 on the flag's term, a flip-flop for the cycle
+   * - sequencer
+     - a handshake qualified by one more condition, a pulse delayed
+     - NAND2 or NOR2 on the ready or valid term, a flip-flop
+   * - tile lane
+     - a rounding or saturation bit (rescale, saturating add, row sum)
+     - XOR for the rounding carry, NAND or NOR to detect the limit, AOI21
+       or OAI21 to select it
+   * - reset
+     - one more stage on a local reset, a reset with too little drive
+     - a flip-flop, a buffer of the larger strength
+   * - any
+     - the polarity of a term, a long or loaded net of a fix
+     - an inverter, a buffer of either strength
+
+Every cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - width
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - 4
+     - 0.216 um
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 2
+     - 0.270 um
+   * - buf4
+     - BUFx4_ASAP7_75t_L
+     - 1
+     - 0.378 um
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - 0.324 um
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - 0.324 um
+   * - aoi21
+     - AOI21x1_ASAP7_75t_L
+     - 1
+     - 0.432 um
+   * - oai21
+     - OAI21x1_ASAP7_75t_L
+     - 1
+     - 0.432 um
+   * - xor2
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - 0.594 um
+   * - xnor2
+     - XNOR2x2_ASAP7_75t_L
+     - 1
+     - 0.594 um
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - 1.350 um
+   * - tiehi
+     - TIEHIx1_ASAP7_75t_L
+     - 1
+     - 0.162 um
+   * - tielo
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - 0.162 um
+
+That is 19 cells of 8.154 um in all, 2.20 um2 a cluster. Four inverters
+give two pairs, one for the polarity of a term and one to spare. XOR2x2 and
+XNOR2x2 are narrower than their x1 cells. Every spare is of the first Vt,
+that of the flops and the clock buffers. A fix's timing at the reach below
+needs no faster cell, and spares of SLVT would add leakage and count against
+the SLVT share for cells that switch only once used. A metal-only fix cannot
+change a cell's Vt.
+
+The spare flip-flops are the scan twin that every functional flop uses. A
+fix cannot add a clock branch in metal alone, so each spare flop is clocked
+by the tree in the base layout: its clock pin is on the clock root, ungated,
+and the tree builder gives it a leaf like any other flop. Its data input is
+tied low, its scan enable is on `scan_en`, and it is stitched into a chain
+with the other flops before the chains are cut, so a fix that uses one keeps
+full scan without restitching.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix fetches a spare from the nearest cluster and brings its output back,
+so it adds up to twice the reach R of wire to its path. At SS, INVx2 of the
+first Vt takes 1.27 ps for each fF of load (its delay table at a 20 ps input
+slew), and the kit's placement RC gives 32.3 ohm and 0.173 fF for each um of
+signal wire. With R = 24 um a spare drives 48 um of wire, 8.3 fF, and with
+its load about 10.5 fF, in about 36 ps, plus 6 ps of the wire's own delay.
+The second gate of a fix, beside its load, takes about 15 ps, and the longer
+net of the fixed driver about 8 ps more. A fix of two gates at the reach
+then costs about 65 ps at SS, 7% of the 937.5 ps period, which a path of
+either level with that slack can take. R = 24 um is the reach at both
+levels: every cell lies within 24 um (between cell centres, Manhattan) of a
+spare of every kind.
+
+In the tile the clusters stand on four columns, each halfway between two
+lane columns (between columns 1 and 2, 5 and 6, 9 and 10, 13 and 14, at 9.2,
+27.6, 46.0 and 64.4 um from the core's west edge), and five rows 20.84 um
+apart. A cell then lies at most 9.2 um across and 10.4 um along from a
+cluster's centre, 19.6 um, and the cluster's own spread adds about 2 um. A
+cluster's slot is 3 um wide, and the lane columns' flops reach 0.675 um from
+the column's centre, 2.3 um away, so every spare keeps at least 0.1 um clear
+of the scripted sites.
+
+In the top the clusters stand in four rows 26.3 um apart, and in columns no
+more than 15 um apart across each space between tiles, with 1 um kept clear
+of each tile: one column in the west strip, one in each of the 14 channels
+between two tiles, and five across the centre with the channels of tiles 7
+and 8 (69 um). A cell there lies at most 7.5 um across and 13.2 um along
+from a cluster's centre, 20.7 um, with the spread on top. The clusters take
+only sites that no fixed cell holds, so they keep clear of the planned
+repeaters and of the stage registers placed beside the tile pins.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+The placement stage of each level creates the spares after global placement
+and before the scan chains are stitched (flow/spares.tcl, called from each
+level's placement script with the level's cluster centres). The cells of a
+cluster, widest first, take the free site nearest the cluster's centre in
+the rows nearest it, and are fixed there (FIRM), so that no later stage
+moves them. Every input of a spare gate and the data input of each spare
+flop is tied to the cluster's own TIELOx1, on the net
+`spare_<cluster>_tie_low`, and every gate output is left open. The TIEHIx1
+is a spare source of a 1, with its output open.
+
+Every spare but the flip-flops, and every tie net, is held (dont_touch)
+against repair, resizing, buffering and removal by the later stages. The
+flip-flops are not held, since the tree builder stops on a held flop. They
+are kept by the flow's own means: each drives the next flop of its chain, so
+no stage removes it as unloaded. Spares stay out of the top's placement
+regions, which a cluster may straddle. The spares are connected to the
+supply grid with the other cells, and count in the drop analysis and in
+the power figures.
+
+Names and hand-off
+~~~~~~~~~~~~~~~~~~
+
+A spare is named `spare_<cluster>_<kind>_<index>`, the cluster by its column
+and row (c2r3), the kind as in the table above, so that a fix's script
+finds spares of a kind near a place by query. Each level's final stage
+writes a table of every spare (name, kind, cell, site, cluster and tie
+nets) as a hand-off view beside the others.
+
+.. list-table:: Amount
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of the level's cells
+     - spare area
+     - share of the core's free area
+   * - tile
+     - 20
+     - 380
+     - 1.31% of 29,022
+     - 44.0 um2
+     - 0.57% of 7,670.8 um2
+   * - top
+     - 80
+     - 1,520
+     - see the cell account
+     - 176.1 um2
+     - 0.69% of 25,468.5 um2
+
+The tile's outline does not change. Its utilization, taps included, rises
+from 66.1% in release 1.3 to 66.6%. The macro holds 16 x 380 + 1,520 = 7,600
+spare cells.

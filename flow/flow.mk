@@ -136,7 +136,7 @@ $(TILE_DIR)/columns.odb $(TILE_DIR)/columns.tsv &: $(TILE_DIR)/columns.key
 	$(call tile_stage,columns)
 
 $(TILE_DIR)/place.key: $(TILE_DIR)/columns.odb constraints/attn_tile.func.sdc flow/tile/kit.tcl \
-                       flow/tile/place.tcl flow/tile/stitch.tcl FORCE
+                       flow/tile/place.tcl flow/tile/stitch.tcl flow/spares.tcl FORCE
 	$(call keyed,$@,$(filter-out FORCE,$^),$(place_settings))
 
 $(TILE_DIR)/place.odb $(TILE_DIR)/place.def &: $(TILE_DIR)/place.key

@@ -111,7 +111,7 @@ $(TOP_DIR)/repeaters.odb: $(TOP_DIR)/repeaters.key
 place_input = $(if $(filter 1,$(TOP_REPEATERS)),$(TOP_DIR)/repeaters.odb $(PNR_HOOK),$(TOP_DIR)/scan.odb)
 
 $(TOP_DIR)/place.key: $(place_input) constraints/sanderling_attn.func.sdc flow/top/kit.tcl \
-                      flow/top/place.tcl flow/top/stages.tcl flow/top/stitch.tcl FORCE
+                      flow/top/place.tcl flow/top/stages.tcl flow/top/stitch.tcl flow/spares.tcl FORCE
 	$(call keyed,$@,$(filter-out FORCE,$^) $(tile_inputs),$(place_settings) $(BUS_LENGTH) $(TOP_REPEATERS))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.key

@@ -9,7 +9,7 @@ proc draw {} {
     set results $::env(RESULTS)
 
     # signal wires above the cells' own M1, with the scripted flops lit in
-    # one colour a lane
+    # one colour a lane and the spare clusters in one of their own
     gui::set_display_controls "*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Nets/Power" visible false
@@ -21,10 +21,11 @@ proc draw {} {
     while {[gets $sites line] >= 0} {
         set name [lindex [split $line \t] 0]
         if {[regexp {g_lane\\?\[([0-9]+)\\?\]} $name -> lane]} {
-            gui::highlight_inst $name [expr {$lane % 8}]
+            gui::highlight_inst $name [expr {$lane % 7}]
         }
     }
     close $sites
+    select -type Inst -name spare_* -highlight 7
     save_image -width 1200 $results/final.png
 }
 gui::show draw false

@@ -10,6 +10,21 @@ unset_case_analysis [get_ports scan_en]
 
 global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
+# spare clusters on four columns, each halfway between two lane columns, and
+# five rows (floorplan chapter, Spare cells)
+set core [[ord::get_db_block] getCoreArea]
+set lane_pitch [expr {[$core dx] / 16.0}]
+set spare_centres {}
+foreach column {2 6 10 14} {
+    foreach row {0 1 2 3 4} {
+        lappend spare_centres [list c[expr {$column / 4}]r$row \
+            [expr {round([$core xMin] + $column * $lane_pitch)}] \
+            [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / 5.0)}]]
+    }
+}
+set spare_slot [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+source [file dirname [info script]]/../spares.tcl
+
 source [file dirname [info script]]/stitch.tcl
 
 estimate_parasitics -placement

@@ -30,7 +30,8 @@ foreach tag [lrange $env(VT_TAGS) 1 end] {
 set_dont_use [get_lib_cells $barred]
 
 # New buffers join no region. Each joins the region it was put in, so that
-# the legalizer keeps it there with the region's own cells.
+# the legalizer keeps it there with the region's own cells. The spares stay
+# out, since a cluster may straddle a region's edge.
 proc join_regions {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -39,6 +40,7 @@ proc join_regions {} {
         set group [lindex [$region getGroups] 0]
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[string match spare_* [$inst getName]]} continue
             lassign [$inst getLocation] x y
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$core yMin] && $y < [$core yMax]} {
                 $group addInst $inst

@@ -37,6 +37,42 @@ if {$env(TOP_REPEATERS)} {
     source [file dirname [info script]]/stages.tcl
 }
 global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+
+# Spare clusters (floorplan chapter, Spare cells) in four rows, and in
+# columns at most 15 um apart across each space between tiles: one in the
+# west strip and in each channel, five across the centre with its two
+# channels. They go in before the stage registers are released, so that they
+# keep clear of them and of the repeaters.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {1 * $dbu}]
+set edges [list [$core xMin]]
+foreach tile [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]] {
+    lappend edges [expr {[lindex $tile 0] - $halo}] [expr {[lindex $tile 1] + $halo}]
+}
+lappend edges [$core xMax]
+set spare_centres {}
+set column 0
+foreach {x0 x1} $edges {
+    set width [expr {$x1 - $x0}]
+    if {$width < 2 * $dbu} continue
+    set columns [expr {int(ceil(double($width) / (15 * $dbu)))}]
+    for {set c 0} {$c < $columns} {incr c} {
+        for {set row 0} {$row < 4} {incr row} {
+            lappend spare_centres [list c${column}r$row \
+                [expr {round($x0 + ($c + 0.5) * $width / double($columns))}] \
+                [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / 4.0)}]]
+        }
+        incr column
+    }
+}
+set spare_slot [expr {3 * $dbu}]
+source [file dirname [info script]]/../spares.tcl
+
 foreach inst $stage_registers {
     $inst setPlacementStatus PLACED
 }

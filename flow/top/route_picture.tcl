@@ -8,8 +8,8 @@ read_def $env(RESULTS)/route.def
 proc draw {} {
     set results $::env(RESULTS)
 
-    # tiles and cells with the signal wires of M5 to M7 over them; the
-    # supply mesh would hide the rest
+    # tiles and cells with the signal wires of M5 to M7 over them, and the
+    # spare clusters lit; the supply mesh would hide the rest
     gui::set_display_controls "*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Nets/Power" visible false
@@ -19,6 +19,7 @@ proc draw {} {
         gui::set_display_controls "Layers/$layer" visible false
     }
     gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name spare_* -highlight 3
     save_image -width 4000 $results/route.png
 
     # the west end and the first tiles at a larger scale
