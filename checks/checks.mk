@@ -30,10 +30,13 @@ SCAN_TOP_NETLIST  ?= $(CHECKS_DIR)/sanderling_attn_place.v
 
 scan-tile: scan-shift-tile
 
-scan-shift-tile: $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/scan_tile_tb.sv $(check_cells)
+scan-shift-tile: $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/scan_tile_tb.sv checks/sequential_cells.py $(check_cells)
 	@mkdir -p $(CHECKS_DIR)
 	printf '%s\n' $(check_cells) $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/scan_tile_tb.sv > $(CHECKS_DIR)/scan_tile.f
-	flops=$$(grep -c '^ *SDFH' $(SCAN_TILE_NETLIST)); \
+	$(PYTHON_EXE) checks/sequential_cells.py attn_tile $(SCAN_TILE_NETLIST) \
+	    --liberty $(SLOW_LIBS) --lef $(KIT_LEFS) > $(CHECKS_DIR)/scan_tile.cells
+	cat $(CHECKS_DIR)/scan_tile.cells
+	flops=$$(sed -n 's/^chain flops //p' $(CHECKS_DIR)/scan_tile.cells); \
 	lengths=$$(for chain in 0 1 2 3; do echo "+length$$chain=$$(( (chain + 1) * flops / 4 - chain * flops / 4 ))"; done); \
 	$(call sim_run,$(CHECKS_DIR)/scan_tile.f,scan_tile_tb,1,+flops=$$flops $$lengths) > $(CHECKS_DIR)/scan_tile.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/scan_tile.log; exit 1; }
@@ -45,12 +48,13 @@ $(CHECKS_DIR)/sanderling_attn_place.v: $(TOP_DIR)/place.odb
 	printf '%s\n' "read_db $<" "write_verilog $@" > $(CHECKS_DIR)/top_netlist.tcl
 	$(call pnr_run,$(CHECKS_DIR)/top_netlist.tcl,$(CHECKS_DIR)/top_netlist.log)
 
-scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/scan_top_tb.sv $(check_cells)
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) tb/scan_flush.sv tb/scan_top_tb.sv checks/sequential_cells.py $(check_cells)
 	@mkdir -p $(CHECKS_DIR)
 	printf '%s\n' $(check_cells) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan_flush.sv tb/scan_top_tb.sv > $(CHECKS_DIR)/scan_top.f
-	tiles=$$(grep -c '^ *attn_tile ' $(SCAN_TOP_NETLIST)); \
-	flops=$$(( $$(grep -c '^ *SDFH' $(SCAN_TOP_NETLIST)) + tiles * $$(grep -c '^ *SDFH' $(SCAN_TILE_NETLIST)) )); \
-	echo "$$tiles tiles, $$flops scan flops"; \
+	$(PYTHON_EXE) checks/sequential_cells.py sanderling_attn $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
+	    --liberty $(SLOW_LIBS) --lef $(KIT_LEFS) > $(CHECKS_DIR)/scan_top.cells
+	cat $(CHECKS_DIR)/scan_top.cells
+	flops=$$(sed -n 's/^chain flops //p' $(CHECKS_DIR)/scan_top.cells); \
 	$(call sim_run,$(CHECKS_DIR)/scan_top.f,scan_top_tb,1,+flops=$$flops +longest=$$(( flops / 4 ))) > $(CHECKS_DIR)/scan_top.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/scan_top.log; exit 1; }
 	grep "^chain\|^SCAN" $(CHECKS_DIR)/scan_top.log

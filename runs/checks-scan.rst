@@ -79,3 +79,89 @@ CHECKS_TILE_STAGE=final`` on the routed top of commit 3fe993b with the
 signed-off tile's netlist in all 16 places: 133,944 scan flops, eight chains
 of 16,743 flops, each inverted, 50,358 bits compared on each, SCAN PASS in
 13 s.
+
+Flops counted by cell function
+------------------------------
+
+The flush took its expected number of chain bits from the instances whose
+cell name begins with SDFH. A flop of another kind, a spare for instance,
+left off every chain would then have passed unseen, because neither the
+expected count nor the measured chains included it. Both targets now count
+with checks/sequential_cells.py, which classifies every cell of the netlist
+from the kit's SS Liberty files. A cell with an ``ff`` group is a flip-flop
+and a chain bit. A cell with a ``latch`` group (the top's lockup latches) and
+an integrated clock gate are reported apart and are not chain bits. Fillers
+and taps have no Liberty model, so they are taken from the kit's LEF (class
+CORE SPACER or WELLTAP) and reported as physical cells. A cell type found in
+neither, or an instance line that can't be read, stops the target before the
+simulation. The top's count is its own flip-flops plus those of the tile
+netlist for each instance of `attn_tile`.
+
+On the release 1.3 layout rebuilt at commit bb6cc83
+(build/attn_tile/final/attn_tile.v and build/sanderling_attn/route.v) the
+counts are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flops
+     - latches
+     - clock gates
+     - other cells
+     - fillers and taps
+     - flush
+   * - `attn_tile`
+     - 7,934
+     - 0
+     - 46
+     - 20,640
+     - 0
+     - pass, chains of 1,983, 1,984, 1,983 and 1,984
+   * - `sanderling_attn`, own cells
+     - 7,000
+     - 16
+     - 16
+     - 20,420
+     - 614,227
+     -
+   * - `sanderling_attn` with 16 tiles
+     - 133,944
+     - 16
+     - 752
+     -
+     -
+     - pass, chains of 16,728 to 16,804
+
+These are the figures that the SDFH count gave on the same netlists, so the
+earlier results above stand. The top's target took about 30 s with the count.
+
+::
+
+   sanderling_attn: 7000 flip-flops, 16 latches, 16 clock gates, 20420 other cells, 614227 physical cells, 16 attn_tile
+   sanderling_attn with its modules: 133944 flip-flops, 16 latches, 752 clock gates
+   chain flops 133944
+   scan flush: 8 chains, 133944 flops, 67100 shift cycles
+   chain 0: 16804 flops, not inverted, 50297 bits compared
+   ...
+   chain 7: 16730 flops, not inverted, 50371 bits compared
+   SCAN PASS
+
+The new count was seen to fail on a copy of the routed tile netlist with one
+DFFHQNx1_ASAP7_75t_L added, clocked from `clknet_leaf_21_clk`, its D on the
+existing net `_14732_` and its QN on a new net of its own, on no chain. The
+count found 7,935 flip-flops, and the flush failed:
+
+::
+
+   attn_tile: 7935 flip-flops, 0 latches, 46 clock gates, 20640 other cells, 0 physical cells
+   scan flush: 4 chains, 7935 flops, 4096 shift cycles
+   ERROR: tb/scan_flush.sv:112: chain 2: 1983 flops, expected 1984
+   ERROR: tb/scan_flush.sv:130: the chains hold 7934 flops, the netlist 7935
+   SCAN FAIL 2 errors
+
+The SDFH count on the same copy found 7,934 flops and gave SCAN PASS with
+the four chains as above. The top with that tile copy in all 16 places
+failed with the new count as well (the chains hold 133,944 flops, the netlist
+133,960). A cell type missing from the Liberty files and an instance line
+without its opening parenthesis each stopped the count with an error.
