@@ -15,7 +15,9 @@ include tools/equiv.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include checks/account.mk
+-include checks/spares.mk
 -include checks/crosstalk.mk
+-include eco/eco.mk
 
 .PHONY: lint
 lint:
@@ -71,7 +73,7 @@ check-tile-constraints: $(BUILD)/attn_tile/place.odb
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff signoff signoff-checks
-handoff: route-tile views-tile gds-top final-top views-top
+handoff: route-tile views-tile gds-top final-top views-top $(TILE_DIR)/final/attn_tile_spares.tsv $(TOP_DIR)/sanderling_attn_spares.tsv
 	@mkdir -p $(HANDOFF)
 	cp $(TILE_DIR)/final/attn_tile.gds $(TILE_DIR)/final/attn_tile.v $(TILE_DIR)/final/attn_tile_ss.spef \
 	    $(TILE_DIR)/final/attn_tile_ff.spef $(TILE_DIR)/views/attn_tile.lef $(TILE_DIR)/views/attn_tile_ss.lib \
@@ -81,6 +83,7 @@ handoff: route-tile views-tile gds-top final-top views-top
 	cp $(TOP_DIR)/route.spef $(HANDOFF)/sanderling_attn.spef
 	cp $(TOP_DIR)/views/sanderling_attn.lef $(TOP_DIR)/views/sanderling_attn_ss.lib \
 	    $(TOP_DIR)/views/sanderling_attn_tt.lib $(TOP_DIR)/views/sanderling_attn_ff.lib $(HANDOFF)/
+	cp $(TILE_DIR)/final/attn_tile_spares.tsv $(TOP_DIR)/sanderling_attn_spares.tsv $(HANDOFF)/
 	cp constraints/*.sdc flow/tile/columns.tcl $(HANDOFF)/
 	ls -l $(HANDOFF)
 

@@ -85,7 +85,7 @@ def step_of(name, kind):
     match = re.match(r"([a-z_]+?)_?\d+$", leaf)
     if match and match.group(1) in STEPS:
         return match.group(1)
-    if kind in ("tie", "latch"):
+    if kind in ("tie", "latch", "spare"):
         return kind
     return "other " + kind
 
@@ -142,7 +142,7 @@ def macro(arguments):
     tiles, target = int(arguments[0]), int(arguments[1])
     top, tile = read_summary(arguments[2]), read_summary(arguments[3])
     rows = []
-    for key, name in (("placed", "placed"), ("routed", "routed"),
+    for key, name in (("placed", "placed"), ("routed", "routed"), ("spares", "spares, routed"),
                       ("crosstalk_added", "added by crosstalk repairs"),
                       ("crosstalk_resized", "resized by crosstalk repairs")):
         if key not in top and key not in tile:
@@ -247,9 +247,9 @@ def main(argv):
         kinds = collections.Counter(cell["kind"] for cell in cells.values())
         taps = sum(count for key, count in data["fill"].items() if key.startswith("tap"))
         fill = sum(count for key, count in data["fill"].items() if key.startswith("fill"))
-        rows.append([stage, len(cells), kinds["tie"], added, removed, resized, taps, fill])
+        rows.append([stage, len(cells), kinds["spare"], kinds["tie"], added, removed, resized, taps, fill])
         previous = cells
-    table("cells by stage", ["stage", "cells", "ties", "added", "removed", "resized", "taps", "fill"], rows)
+    table("cells by stage", ["stage", "cells", "spares", "ties", "added", "removed", "resized", "taps", "fill"], rows)
 
     # added cells of the last stage by step and by the stage that added them
     added = collections.defaultdict(collections.Counter)
@@ -420,6 +420,7 @@ def main(argv):
         with open(summary, "w") as stream:
             stream.write(f"placed\t{sum(1 for c in placed['cells'].values() if c['kind'] != 'block')}\n")
             stream.write(f"routed\t{sum(1 for c in final['cells'].values() if c['kind'] != 'block')}\n")
+            stream.write(f"spares\t{sum(1 for c in final['cells'].values() if c['kind'] == 'spare')}\n")
             if cure:
                 stream.write(f"crosstalk_added\t{sum(sum(g.values()) for g in cure[0].values())}\n")
                 stream.write(f"crosstalk_resized\t{sum(sum(g.values()) for g in cure[1].values())}\n")

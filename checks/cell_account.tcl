@@ -391,6 +391,11 @@ foreach inst [$block getInsts] {
             set class [join [net_class $output] \t]
         }
     }
+
+    # spare cells, whatever their cell
+    if {[string match spare_* [$inst getName]]} {
+        set kind spare
+    }
     puts $table "cell\t[$inst getName]\t[$master getName]\t$kind\t[um $x]\t[um $y]\t$region\t$class"
 }
 dict for {key count} $fill {

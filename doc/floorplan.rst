@@ -675,9 +675,9 @@ lane columns (between columns 1 and 2, 5 and 6, 9 and 10, 13 and 14, at 9.2,
 27.6, 46.0 and 64.4 um from the core's west edge), and five rows 20.84 um
 apart. A cell then lies at most 9.2 um across and 10.4 um along from a
 cluster's centre, 19.6 um, and the cluster's own spread adds about 2 um. A
-cluster's slot is 3 um wide, and the lane columns' flops reach 0.675 um from
-the column's centre, 2.3 um away, so every spare keeps at least 0.1 um clear
-of the scripted sites.
+cluster's slot is 3 um wide. Each lane column's span over the whole core
+height, up to 1.8 um where a column flop stands aside at a tap, is kept free
+of spares, so no spare stands in a column's sites or between them.
 
 In the top the clusters stand in four rows 26.3 um apart, and in columns no
 more than 15 um apart across each space between tiles, with 1 um kept clear
@@ -685,8 +685,11 @@ of each tile: one column in the west strip, one in each of the 14 channels
 between two tiles, and five across the centre with the channels of tiles 7
 and 8 (69 um). A cell there lies at most 7.5 um across and 13.2 um along
 from a cluster's centre, 20.7 um, with the spread on top. The clusters take
-only sites that no fixed cell holds, so they keep clear of the planned
-repeaters and of the stage registers placed beside the tile pins.
+only sites that no fixed cell holds, so they keep clear of the stage
+registers placed beside the tile pins, and each planned repeater keeps one
+site on either side and the rows above and below it free, so that no spare
+abuts one. ``make check-spares`` holds both levels to this plan (run record
+checks-spares).
 
 Placement and ties
 ~~~~~~~~~~~~~~~~~~

@@ -196,6 +196,10 @@ $(TILE_DIR)/final.png: $(TILE_DIR)/final/attn_tile.def $(TILE_DIR)/columns.tsv f
 	QT_QPA_PLATFORM=offscreen RESULTS=$(TILE_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	    flow/tile/final_picture.tcl > $(TILE_DIR)/final_picture.log 2>&1
 
+# the table of the tile's spares, a hand-off view
+$(TILE_DIR)/final/attn_tile_spares.tsv: $(TILE_DIR)/final/attn_tile.odb flow/spare_view.tcl flow/spare_table.tcl
+	DATABASE=$< SPARE_TABLE=$@ $(call pnr_run,flow/spare_view.tcl,$(TILE_DIR)/spare_table.log)
+
 # views for the top, one corner a session
 $(TILE_DIR)/views/attn_tile_%.lib: $(TILE_DIR)/final/attn_tile.def constraints/attn_tile.func.sdc flow/tile/views.tcl
 	@mkdir -p $(TILE_DIR)/views

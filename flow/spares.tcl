@@ -1,7 +1,7 @@
 # Spare cells for metal-only fixes (floorplan chapter, Spare cells), in
 # clusters at the centres that the level's placement script lists in
 # spare_centres as {name x y}, in database units, each within a slot of
-# spare_slot wide. Sourced after global placement and before stitching, so
+# spare_slot wide, and outside the boxes listed in spare_keep_out. Sourced after global placement and before stitching, so
 # that the spare flops join the scan chains.
 
 set block [ord::get_db_block]
@@ -41,6 +41,19 @@ foreach inst [$block getInsts] {
         set y [lindex [$row getOrigin] 1]
         if {$y < [$box yMax] && [$box yMin] < $y + $row_height} {
             lappend taken($y) [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# boxes {x0 y0 x1 y1} that the level keeps free of spares
+if {[info exists spare_keep_out]} {
+    foreach box $spare_keep_out {
+        lassign $box x0 y0 x1 y1
+        foreach row $rows {
+            set y [lindex [$row getOrigin] 1]
+            if {$y < $y1 && $y0 < $y + $row_height} {
+                lappend taken($y) [list $x0 $x1]
+            }
         }
     }
 }

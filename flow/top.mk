@@ -200,6 +200,10 @@ $(TOP_DIR)/final.key: $(TOP_DIR)/route.odb constraints/sanderling_attn.func.sdc 
 $(TOP_DIR)/final.summary: $(TOP_DIR)/final.key
 	$(call top_stage,final)
 
+# the table of the top's spares, a hand-off view
+$(TOP_DIR)/sanderling_attn_spares.tsv: $(TOP_DIR)/route.odb flow/spare_view.tcl flow/spare_table.tcl
+	DATABASE=$< SPARE_TABLE=$@ TILE_LEF=$(TILE_LEF) $(call pnr_run,flow/spare_view.tcl,$(TOP_DIR)/spare_table.log)
+
 # views of the routed top, one corner a session
 views-top: $(TOP_DIR)/views/sanderling_attn.lef $(foreach corner,ss tt ff,$(TOP_DIR)/views/sanderling_attn_$(corner).lib)
 

@@ -328,6 +328,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 5,035.5, top 4,360.3
+   * - :doc:`checks-spares`
+     - both levels, ``check-spares``
+     - fe76d2b
+     - spare cells of the routed levels: FAIL, tile 17 spares in lane column 6, top 161 spares abutting repeaters
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

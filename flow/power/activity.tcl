@@ -223,14 +223,18 @@ proc check_counts {counts kind where} {
     }
 }
 
-# A cell's kind for the power by kind: the floorplan's repeaters, clock tree
-# buffers and clock gates, hold buffers, other buffers, registers and logic.
-# Repair names its cells by the step that added them.
+# A cell's kind for the power by kind: the floorplan's repeaters, spare
+# gates and flops, clock tree buffers and clock gates, hold buffers, other
+# buffers, registers and logic. Repair names its cells by the step that added
+# them.
 proc power_kind {cell} {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     if {[string match repeater_* $name]} {
         return repeaters
+    }
+    if {[string match spare_* $name]} {
+        return [expr {[string match SDF* $master] ? "spare flops" : "spare gates"}]
     }
     if {[string match clkbuf* $name] || [string match ICG* $master]} {
         return clock
@@ -247,7 +251,7 @@ proc power_kind {cell} {
 # Power in mW of every kind of cell, and of the cells named in the file
 # CROSSTALK_CELLS (those that the repairs aimed at the crosstalk estimate
 # added) under the kind "crosstalk repairs", which overlaps the others.
-set power_kinds {repeaters {other buffers} {hold cells} clock registers logic}
+set power_kinds {repeaters {spare gates} {spare flops} {other buffers} {hold cells} clock registers logic}
 set crosstalk_cells {}
 set crosstalk_given [expr {[info exists env(CROSSTALK_CELLS)] && $env(CROSSTALK_CELLS) ne ""}]
 if {$crosstalk_given} {
@@ -262,7 +266,7 @@ if {$crosstalk_given} {
 proc kind_power {} {
     set kinds [dict create]
     foreach kind $::power_kinds {
-        dict set kinds $kind {0 0.0}
+        dict set kinds $kind {0 0.0 0.0}
     }
     set found 0
     foreach cell [get_cells *] {
@@ -275,8 +279,8 @@ proc kind_power {} {
             incr found
         }
         foreach kind $chosen {
-            lassign [dict get $kinds $kind] count sum
-            dict set kinds $kind [list [incr count] [expr {$sum + $mw}]]
+            lassign [dict get $kinds $kind] count sum leak
+            dict set kinds $kind [list [incr count] [expr {$sum + $mw}] [expr {$leak + 1e3 * $leakage}]]
         }
     }
     if {$::crosstalk_given && $found != [dict size $::crosstalk_cells]} {

@@ -40,15 +40,20 @@ for {set tile 0} {$tile < $env(TILES)} {incr tile} {
     puts [format "tile %d: %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
         $tile [expr {$internal + $switching + $leakage}] $internal $switching $leakage]
     dict for {group entry} [kind_power] {
-        lassign $entry count mw
-        set sum [expr {[dict exists $kinds $group] ? [lindex [dict get $kinds $group] 1] : 0.0}]
-        dict set kinds $group [list $count [expr {$sum + $mw}]]
+        lassign $entry count mw leak
+        set previous {0 0.0 0.0}
+        if {[dict exists $kinds $group]} {
+            set previous [dict get $kinds $group]
+        }
+        lassign $previous counted sum leak_sum
+        dict set kinds $group [list $count [expr {$sum + $mw}] [expr {$leak_sum + $leak}]]
     }
 }
 close $table
 
 # the tile's power by kind of cell, the mean of its instances
 dict for {group entry} $kinds {
-    lassign $entry count mw
-    puts [format "tile %s: %d cells, %.3f mW a tile" $group $count [expr {$mw / $env(TILES)}]]
+    lassign $entry count mw leak
+    puts [format "tile %s: %d cells, %.3f mW a tile, leakage %.4f mW" $group $count \
+        [expr {$mw / $env(TILES)}] [expr {$leak / $env(TILES)}]]
 }

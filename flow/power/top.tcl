@@ -55,5 +55,5 @@ puts [format "top: %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
 
 # the top's power by kind of cell
 dict for {kind entry} [kind_power] {
-    puts [format "top %s: %d cells, %.3f mW" $kind {*}$entry]
+    puts [format "top %s: %d cells, %.3f mW, leakage %.4f mW" $kind {*}$entry]
 }

@@ -23,6 +23,25 @@ foreach column {2 6 10 14} {
     }
 }
 set spare_slot [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+
+# Each lane column's span, over the whole core height, is kept clear. A
+# column flop that meets a tap stands a few sites aside, so a column is up to
+# 1.8 um wide.
+set spans [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane] || [$inst getPlacementStatus] ne "FIRM"} continue
+    set box [$inst getBBox]
+    if {[dict exists $spans $lane]} {
+        lassign [dict get $spans $lane] x0 x1
+        dict set spans $lane [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+    } else {
+        dict set spans $lane [list [$box xMin] [$box xMax]]
+    }
+}
+set spare_keep_out {}
+dict for {lane span} $spans {
+    lappend spare_keep_out [list [lindex $span 0] [$core yMin] [lindex $span 1] [$core yMax]]
+}
 source [file dirname [info script]]/../spares.tcl
 
 source [file dirname [info script]]/stitch.tcl

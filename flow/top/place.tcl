@@ -71,6 +71,17 @@ foreach {x0 x1} $edges {
     }
 }
 set spare_slot [expr {3 * $dbu}]
+
+# Each planned repeater keeps one site on either side and the rows above and
+# below free of spares, so that no spare abuts one.
+set site [[lindex [$block getRows] 0] getSite]
+set spare_keep_out {}
+foreach inst [$block getInsts] {
+    if {![string match repeater_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend spare_keep_out [list [expr {[$box xMin] - [$site getWidth]}] [expr {[$box yMin] - [$site getHeight]}] \
+        [expr {[$box xMax] + [$site getWidth]}] [expr {[$box yMax] + [$site getHeight]}]]
+}
 source [file dirname [info script]]/../spares.tcl
 
 foreach inst $stage_registers {
