@@ -734,16 +734,18 @@ nets) as a hand-off view beside the others.
    * - tile
      - 20
      - 380
-     - 1.31% of 29,022
+     - 1.34% of 28,416
      - 44.0 um2
      - 0.57% of 7,670.8 um2
    * - top
      - 80
      - 1,520
-     - see the cell account
+     - 5.08% of 29,925
      - 176.1 um2
      - 0.69% of 25,468.5 um2
 
-The tile's outline does not change. Its utilization, taps included, rises
-from 66.1% in release 1.3 to 66.6%. The macro holds 16 x 380 + 1,520 = 7,600
-spare cells.
+The tile's outline does not change. Its utilization, taps included, is 65.9%
+with the spares against 66.1% in release 1.3, since its placement moved with
+them and needed 370 fewer hold cells. The macro holds 16 x 380 + 1,520 =
+7,600 spare cells, 1.6% of its 484,581 (cell account of run record
+spare-cells, working build of commit bef132c).

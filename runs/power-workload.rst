@@ -382,3 +382,92 @@ clock tree (3.521 against 3.517 mW), where the release's ECO sized up one
 clock leaf buffer, and the macro 267.051 mW against 267.048 mW. The figures
 of release 1.3 are therefore those of this rerun; rounded to 0.1 mW they do
 not change. Only TT was analysed.
+
+Release 1.4 layout, with spares
+-------------------------------
+
+``make power-workload THREADS=4``, with the lists of added cells that ``make
+account`` wrote on the same build, ran on the working build of commit
+bef132c, whose layout carries the spare cells of both levels (Floorplan
+chapter, section "Spare cells"). The spare gates and the spare flops are
+kinds of their own. The analysis took 15 minutes 46 seconds on a loaded
+machine, and the tables with the lists of added cells 1 minute 44 seconds.
+
+::
+
+   mW                       dynamic  internal switching   leakage     total
+   tile mean                 14.640     8.817     5.823    0.0519    14.692
+   16 tiles                 234.238   141.069    93.169    0.8299   235.068
+   top cells and wires       28.971    13.879    15.092    0.0417    29.012
+   macro                    263.209   154.948   108.261    0.8716   264.081
+
+.. list-table:: Power by kind of cell at TT (mW), release 1.3 rerun against the layout with spares
+   :header-rows: 1
+
+   * - kind
+     - tile, 1.3
+     - tile, spares
+     - top, 1.3
+     - top, spares
+   * - repeaters
+     - 0
+     - 0
+     - 8.133 (6,409 cells)
+     - 8.130 (6,409)
+   * - spare gates
+     - -
+     - 0.000 (340), leakage 0.0004
+     - -
+     - 0.001 (1,360), leakage 0.0014
+   * - spare flops
+     - -
+     - 0.054 (40), leakage 0.0001
+     - -
+     - 0.216 (160), leakage 0.0004
+   * - other buffers
+     - 1.075 (1,901)
+     - 0.975 (1,774)
+     - 0.221 (1,434)
+     - 0.255 (1,475)
+   * - hold cells
+     - 0.236 (1,800)
+     - 0.142 (1,430)
+     - 0.586 (2,416)
+     - 0.650 (2,898)
+   * - clock
+     - 1.961 (325)
+     - 1.925 (325)
+     - 3.521 (378)
+     - 3.991 (512)
+   * - registers
+     - 7.028 (7,934)
+     - 7.020 (7,934)
+     - 11.015 (7,016)
+     - 10.889 (7,016)
+   * - logic
+     - 4.621 (16,660)
+     - 4.575 (16,573)
+     - 4.837 (9,799)
+     - 4.877 (10,095)
+   * - crosstalk repairs, among the above
+     - 0.676 (2,429)
+     - 0.550 (2,000)
+     - 0.128 (526)
+     - 0.189 (696)
+   * - level
+     - 14.921
+     - 14.692
+     - 28.316
+     - 29.012
+
+The spare gates draw leakage alone, 0.4 uW a tile and 1.4 uW in the top,
+9.8 uW with the spare flops' leakage over the macro at 16 tiles. The spare
+flops draw the clock power of their own clock pins and internal nodes, since
+their data is tied: 0.054 mW a tile and 0.216 mW in the top, 1.08 mW over
+the macro. The top's tree also grew from 378 to 512 cells and from 3.521 to
+3.991 mW, because the 160 spare flops stand in clusters across every
+channel, where the tree had few leaves before. The tile draws 0.229 mW less
+than in release 1.3, mostly in hold cells (1,430 against 1,800) and buffers,
+because its placement moved with the spares. The macro draws 264.081 mW
+against 267.051 mW. The top's sign-off now gives each tile 14.69 mW, this
+run's mean. Only TT was analysed.

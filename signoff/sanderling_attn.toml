@@ -43,8 +43,8 @@ names = ["kv_side[48]", "kv_side[49]", "kv_side[50]", "kv_side[51]", "kv_side[52
 reason = "sideband bits 63 to 48 carry no field in any beat kind and are ignored, as the Interface chapter's beat table states"
 
 # Each tile draws the power of the engine bench's sustained workload, as the
-# routed tile measures it with every net annotated (run record
-# power-workload); its own sign-off run takes the tile bench's shorter
-# directed run, which gives 10.78 mW.
+# routed tile with its spares measures it with every net annotated (run
+# record power-workload); its own sign-off run takes the tile bench's shorter
+# directed run, which gives 10.66 mW.
 [power]
-macro_mw.attn_tile = 14.92
+macro_mw.attn_tile = 14.69

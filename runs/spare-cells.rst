@@ -1,0 +1,132 @@
+Spare cells in both levels
+==========================
+
+The spare cells of the floorplan chapter, section "Spare cells", were put
+into the placement stage of both levels (flow/spares.tcl), and the working
+build was rebuilt from the tile's placement on: the tile, its views, the
+whole top and the hand-off. Each level's flow took under five minutes at
+eight threads. Both runs below used THREADS=8 for the layout and the machine's
+sign-off command 1.6d on the working build.
+
+First placement, commit fe76d2b
+-------------------------------
+
+The spares took the free sites nearest their cluster's centre, clear of
+fixed cells alone. The tile's sign-off passed (27 checks) with setup
++17.1 ps at SS and hold +11.0 ps at FF, and the layout's own timing of the
+top gave +58.8 ps of setup and +11.0 ps of hold. The spare check (run record
+checks-spares) failed both levels:
+
+::
+
+   MISS spare_c1r0_inv_0 (26.136-26.352 um) overlaps lane column 6 (24.624-26.406 um)
+   MISS spare_c2r2_inv_0 abuts repeater_far_4505 in its row
+
+17 tile spares stood in the span of lane 5's column, whose flops step 0.432 um
+aside where they meet a tap, and 161 top spares touched a planned repeater.
+This layout was not kept.
+
+Placement with keep-outs, commit bef132c
+----------------------------------------
+
+The spare stage now keeps each lane column's whole span clear over the
+core's height, and a site on either side and a row above and below every
+planned repeater. Both levels pass the spare check, with the worst reach
+20.5 um in the tile and 21.1 um in the top, against 24 um.
+
+.. list-table:: Against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - spares, bef132c
+   * - tile cells (spares)
+     - 28,620
+     - 28,416 (380)
+   * - tile hold cells
+     - 1,800
+     - 1,430
+   * - tile utilization with taps
+     - 66.1%
+     - 65.9%
+   * - top cells (spares)
+     - 27,452
+     - 29,925 (1,520)
+   * - top hold cells
+     - 2,416
+     - 2,898
+   * - top clock tree cells
+     - 378
+     - 512
+   * - macro cells at 16 tiles
+     - 485,372
+     - 484,581
+   * - tile sign-off, setup at SS
+     - +18.2 ps
+     - +18.2 ps
+   * - tile sign-off, hold at FF
+     - +12.1 ps
+     - +11.6 ps
+   * - top sign-off, setup at SS
+     - +35.8 ps
+     - +74.6 ps
+   * - top sign-off, hold at FF
+     - +10.6 ps
+     - +10.3 ps
+   * - top drop, VDD and VSS
+     - 1.747% and 1.593%
+     - 1.721% and 1.569%
+   * - top clock slew at TT, port skew at SS
+     - 53.6 ps, 27.0 ps
+     - 44.4 ps, 19.4 ps
+   * - tile drop, VDD and VSS
+     - 0.246% and 0.204%
+     - 0.267% and 0.252%
+   * - tile clock slew at TT, port skew at SS
+     - 42.4 ps, 18.9 ps
+     - 46.7 ps, 19.5 ps
+   * - workload power, macro
+     - 267.051 mW
+     - 264.081 mW
+
+Release 1.3's figures are those of its rebuild at commit bb6cc83 under
+sign-off 1.6d (run record release-1.3). Both levels' whole sign-off passed
+on this build with ``--record`` (tile 27 checks in 13 minutes, top 29 in 37
+minutes, both on a loaded machine), and runs/signoff.csv holds their
+figures. The drop sums of both levels are 1.99% on VDD and 1.82% on VSS,
+against 3%.
+
+The top's worst hold path at FF, +10.3 ps against +10.6 ps, is the scan hop
+from `u_centre.u_stream_input.head_side[9]` to `head_side[10]`, which the
+ECO repairs to its hold margin of 10 ps, as it did the worst hop of release
+1.3. The top's setup rose from +35.8 to +74.6 ps, on the hop from
+`scan_in[4]` to the first flop of its chain in the west strip.
+
+The tile's worst setup path is the hop from `scan_in[0]` to the flop that
+opens its chain, through the hold buffers that the port's 0 ps hold
+requirement takes, as in release 1.3. Its worst hold path at FF is new, the
+scan hop from the spare flop `spare_c2r1_flop_1` to
+`u_accumulator.g_lane[9].u_lane.base[13]`:
+
+::
+
+   114.1  114.1   clock network delay (propagated)
+    28.7  142.8 v spare_c2r1_flop_1/QN (SDFHx1_ASAP7_75t_L)
+   130.4  130.4   clock network delay (propagated)
+   -15.6  122.8   clock reconvergence pessimism
+     8.5  131.3   library hold time
+          11.5    slack (MET)
+
+The spare flops hang on the tree's own leaves near their cluster, and this
+one is clocked 16.3 ps before the lane flop that follows it on the chain.
+The hop has no buffer, since the repair's margin of 8 ps is met, and it
+keeps 11.6 ps in sign-off against release 1.3's least hold of 12.1 ps. The
+loss of 0.5 ps is that of this hop.
+
+The top grew by 2,473 cells: 1,520 spares, 482 hold cells and 134 clock
+tree cells more, most of them serving the 160 spare flops, which stand in
+clusters across every channel. The tile needed 370 fewer hold cells, since
+its placement moved with the spares.
+
+Not run on the first placement: the top's sign-off, flat timing, and the
+router's estimate of crosstalk.
