@@ -87,12 +87,28 @@ handoff: route-tile views-tile gds-top final-top views-top $(TILE_DIR)/final/att
 	cp constraints/*.sdc flow/tile/columns.tcl $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# sign-off of both levels from their sources, one whole run at a time, and
-# the project's own checks of what sign-off does not judge
+# Sign-off of both levels from their sources, the project's own checks of
+# what sign-off does not judge, and the rehearsal of a metal-only fix at both
+# levels with its own checks. Each rehearsal runs beside its level's own
+# sign-off; the top's runs come after the tile's, whose run the top's levels
+# check reads. Two top runs take about 35 GB. SIGNOFF_FLAGS=--release
+# applies the release bars to both levels' own runs; a rehearsal is no
+# release.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-tile signoff-top
+signoff-tile:
+	$(SIGNOFF) run signoff/attn_tile.toml --out $(BUILD)/signoff/attn_tile $(SIGNOFF_FLAGS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/sanderling_attn.toml --out $(BUILD)/signoff/sanderling_attn $(SIGNOFF_FLAGS)
+
 signoff: handoff
-	$(SIGNOFF) run signoff/attn_tile.toml --out $(BUILD)/signoff/attn_tile
-	$(SIGNOFF) run signoff/sanderling_attn.toml --out $(BUILD)/signoff/sanderling_attn
-	$(MAKE) -k signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
+	$(MAKE) eco-tile eco-top
+	$(MAKE) -j2 signoff-tile signoff-rehearsal-tile
+	$(MAKE) -j2 signoff-top signoff-rehearsal-top
+	$(MAKE) -k -j2 signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
+	$(MAKE) -k rehearsal-checks
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
                 check-slvt flat-timing-routed check-views-timing check-ir-sum check-views

@@ -9,7 +9,9 @@ the design and the test or run that covers it. DR-1 to DR-12 come from that
 review, DR-13 and DR-14 from a second review, and DR-15 was found while the
 Interface chapter was written. DR-16 to DR-19 come from a review of the
 repeater plan's work order against the budgets, and DR-20 to DR-24 from a
-review of the crosstalk work order against the budgets and the mode changes.
+review of the crosstalk work order against the budgets and the mode changes,
+and DR-25 to DR-28 from a review of the spare-cell work order against the
+budgets and the mode changes.
 The bench runs named below pass on the RTL as committed with the benches.
 
 .. list-table::
@@ -308,6 +310,47 @@ The bench runs named below pass on the RTL as committed with the benches.
      - ``make xtalk-term``: the worst path's 38 coupled nets held still
        changed nothing, every other launch held still took 176.7 of 188.3 ps
        (run record top-crosstalk).
+   * - DR-25
+     - serious
+     - A rehearsal whose spare query matches nothing touches no net, and
+       passes the frozen check, equivalence, timing and the decks with
+       nothing changed, so it proves nothing.
+     - The rehearsal's frozen table has goals on its figures: no cell added,
+       removed or moved, and at least as many nets rerouted as the patch
+       touches. The ECO stage fails on any name that it cannot find, and its
+       report lists the spares used and every net rerouted beyond the patch.
+     - Rehearsal sign-off of both levels: the tile 7 nets rerouted of at
+       least 4, the top 4 of 4, no cell added, removed or moved (run record
+       eco-rehearsal).
+   * - DR-26
+     - serious
+     - The tile's routed database comes before its ECO and final stages,
+       which added hold buffers, so a rehearsal started there would lack
+       cells of the signed-off base and yet report nothing changed.
+     - Each level's ECO starts from the database that its sign-off judges
+       (the tile's final database, the top's after its ECO), and the frozen
+       table's start names the DEF of that same sign-off.
+     - Frozen check at both levels: 0 changes of base layers, placement,
+       pins, pin order, outline, ports and logic (run record eco-rehearsal).
+   * - DR-27
+     - serious
+     - The scan flush counted flops by the SDFH name prefix, so spare flops
+       of another kind, or a flop left off every chain, would pass it.
+     - The spare flops are scan flops stitched into the chains before they
+       are cut, and the flush counts flip-flops by their Liberty function,
+       every sequential cell of the netlist.
+     - Scan flush on the base and on the rehearsal; a tile with one plain
+       flop on no chain fails it (run record checks-scan).
+   * - DR-28
+     - serious
+     - Equivalence holds `scan_en` at 0 and does not compare `scan_out`, so a
+       splice through one inverter on a scan hop would invert a chain and
+       pass equivalence, timing and a frozen check without `logic`.
+     - The rehearsal's frozen table keeps `logic`, and the project's own
+       checks (scan flush, lane-column report, flat timing and drop sums)
+       run on the rehearsal's databases.
+     - Rehearsal's frozen check and ``make rehearsal-checks`` (run records
+       eco-rehearsal and release-1.4).
 
 The reviewers also recomputed and found sound the beat split, the block and
 pass lengths, the dot-product widths, the reuse of the score buffer, the

@@ -648,8 +648,13 @@ change a cell's Vt.
 
 The spare flip-flops are the scan twin that every functional flop uses. A
 fix cannot add a clock branch in metal alone, so each spare flop is clocked
-by the tree in the base layout: its clock pin is on the clock root, ungated,
-and the tree builder gives it a leaf like any other flop. Its data input is
+by the tree in the base layout, ungated. In the tile its clock pin is on the
+clock root before the tree is built, and the tree builder gives it a leaf
+like any other flop. In the top it hangs on the nearest leaf that reaches
+`clk` through buffers alone, once the tree is built for the other sinks: as
+sinks of their own, the 160 spare flops across every channel moved the tree
+so that the tiles' clock pins came 38 ps early against the near stages, past
+the unload group's budget (run record spare-cells). Its data input is
 tied low, its scan enable is on `scan_en`, and it is stitched into a chain
 with the other flops before the chains are cut, so a fix that uses one keeps
 full scan without restitching.

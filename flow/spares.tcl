@@ -24,6 +24,11 @@ set spare_kinds {
     tielo  TIELOx1 1
 }
 
+# A level may leave the spare flops' clock to its tree stage, which then
+# hangs each on a leaf of the tree built for the other sinks.
+if {![info exists spare_clock_now]} {
+    set spare_clock_now 1
+}
 set clock [[$block findBTerm clk] getNet]
 set scan_en [[$block findBTerm scan_en] getNet]
 
@@ -131,7 +136,9 @@ foreach centre $spare_centres {
             flop {
                 [$inst findITerm D] connect $low
                 [$inst findITerm SE] connect $scan_en
-                [$inst findITerm CLK] connect $clock
+                if {$spare_clock_now} {
+                    [$inst findITerm CLK] connect $clock
+                }
             }
             default {
                 foreach iterm [$inst getITerms] {

@@ -128,5 +128,54 @@ tree cells more, most of them serving the 160 spare flops, which stand in
 clusters across every channel. The tile needed 370 fewer hold cells, since
 its placement moved with the spares.
 
+Spare flops hung on the top's tree, commit COMMIT
+--------------------------------------------------
+
+The own checks on the layout of bef132c found the top's share of the tile
+unload group over its budget in the top's own timing at SS, on both sides:
+
+::
+
+   MISS ul_*   output   550.0   0.0   584.2   -9.4   g_tile[4].u_tile/ul_data[122] (128 ports)
+
+The late side passed two hold buffers that the clock tree stage put behind
+the OR4 merging `ul_data[122]` of four tiles in front of
+`u_west_near.return_data[122]` (120 ps at SS on tile 4's path, which keeps
+269 ps of hold at FF). The early side, -9.4 ps against 0, is the hold of
+tile 7's `ul_data[64]` at the same stage. Tile 7's clock pin was reached
+333.6 ps after the root at SS, against 371.5 ps in release 1.3, while the
+stage's register stayed at 650.3 ps (645.7 ps), so the hop lost 38 ps
+between the tile's registers and the top's. The tile's view gives an
+insertion 4 ps shorter than before, which does not explain it. The 160 spare
+flops, as sinks of their own in clusters across every channel, had moved the
+tree: it grew from 378 to 512 cells, and the tiles' clock pins came early
+against the near stages.
+
+The top's spare flops now join the clock once the tree is built for the
+other sinks: the placement leaves their clock pins open, and the clock tree
+stage hangs each on the nearest leaf that reaches `clk` through buffers
+alone. The first try took the nearest leaf of any kind, and the spare check
+failed it:
+
+::
+
+   MISS spare_c11r1_flop_0/CLK comes from u_centre.u_result_fifo.g_entry\[13\].u_clock_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL) through 0 inverters, not port clk through clock buffers or inverter pairs
+
+Four spare flops of the centre had been hung on leaves behind the result
+FIFO's clock gates, where a fix would see a gated clock. With the leaves
+taken from the ungated tree alone, the spare check passes, and the tile
+budgets in the top's own timing at SS pass on both sides:
+
+::
+
+   bc_* rst_n   input    650.0    0.0   422.7   31.2
+   ul_*         output   550.0    0.0   508.9   11.3
+   scan_in*     input    700.0    0.0   608.7   47.5
+   scan_out*    output   600.0  -25.0   585.2   37.7
+   tile port budgets against flat timing at ss: pass
+
+The tile is unchanged, since its spare flops hang on its own tree without
+such a cost (its port budgets and sign-off passed above).
+
 Not run on the first placement: the top's sign-off, flat timing, and the
 router's estimate of crosstalk.

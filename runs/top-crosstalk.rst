@@ -234,6 +234,103 @@ port skew 42.7 ps as before, and the estimate -24.7 ps with 81 ends (return
 both modes, the tile unchanged. This is commit 4fe47b6, the layout of
 release 1.3.
 
+Try 11
+~~~~~~
+
+Try 8's tree again (``TOP_CTS_MAX_SLEW`` of 50 ps for the top alone, the
+tile's tree still at ``CTS_MAX_SLEW`` 60) on the layout with spares (commit
+fe76d2b), with hold repair before routing kept off the hops out of the tiles.
+The baseline is that layout as built, with the tree at 60 ps. Its top already
+misses the scan output group in its own timing, at 619.1 ps of 600 on the hop
+from tile 7, through two BUFx2 that the slew repair put there (141 ps of slew
+at SS).
+
+On this layout the clock tree stage put no hold buffer on any of the 16 hops
+from ``scan_out[3]`` to a lockup latch, with the tree at 50 ps or at 60 ps.
+Before its repair those hops kept 34.2 to 147.7 ps of hold at FF on the
+placement's estimate, and 43.1 to 123.1 ps on the routed top. The cause of
+try 8's buffers shows on the result hops instead. A first run of the 50 ps
+tree alone put a hold buffer (HB2, 57 ps at SS) behind the OR4 that merges
+``ul_data[127]`` of four tiles in front of
+``u_west_near.return_data[127]``, and the ``ul_`` group took 561.0 ps of
+550. The stage's estimate reads the clock tree's wires long, and the top's
+registers lie further down the tree than the tiles' clock pins, so a hop out
+of a tile reads less hold there than once routed:
+
+::
+
+   u_west_near.return_data[127], hold at ff   launch (tile pin)  capture  CRPR   slack
+   placement's estimate, before repair              281.1           481.5    -5.0   +17.5
+   routed top, with the buffer (19.3 ps)            223.3           398.8   -23.0   +48.4
+
+Over 370 of the 400 worst hold ends reached through the tiles' output pins,
+the capture clock less the launch clock (CRPR taken off) read 22.6 ps more on
+the placement's estimate than on the routed top (-15.3 to +46.7 ps), and
+9.1 ps more on the global routes (-13.8 to +18.8 ps), against a hold margin
+of 8 ps. The tile's fast view (182.6 ps from ``clk`` to ``scan_out[3]``) and
+the latch's hold time are the same in each reading, so they add nothing to
+the difference.
+
+The clock tree and global route stages therefore leave every path through a
+tile output pin out of their hold repair (a hold false path through the 2,112
+pins, lifted again right after it), and the ECO repairs those paths on
+extracted wires. The clock tree stage's summary then reads -8.4 ps of hold
+at FF on those paths, which the ECO closes. With only the clock tree stage's
+repair kept off them, the global route's repair buffered the result hops
+instead (``ul_`` 594.1 ps).
+
+.. list-table:: Try 11 against the layout with spares, the top's figures
+   :header-rows: 1
+
+   * - figure
+     - baseline, tree at 60 ps
+     - try 11
+   * - estimate in the func mode, setup at SS
+     - -33.9 ps, 33 ends
+     - -34.0 ps, 211 ends
+   * - estimate, hold at FF
+     - +9.2 ps
+     - +3.5 ps
+   * - final summary, setup at SS
+     - +58.8 ps
+     - +32.1 ps
+   * - final summary, hold at SS, FF
+     - +22.2, +11.0 ps
+     - +28.9, +10.9 ps
+   * - tile budgets in the top's timing: bc, ul, scan_in, scan_out
+     - 420.3, 517.9, 609.1, 619.1 ps
+     - 414.4, 568.3, 600.8, 571.6 ps
+   * - clock slew at TT, port register skew
+     - 51.0, 34.2 ps
+     - 49.4, 20.6 ps
+   * - flat timing: setup at SS (func), hold at FF (both modes)
+     - not run
+     - +27.2, +11.0 ps
+   * - flat timing: hold of ``scan_en`` held 40 ps
+     - not run
+     - +132.7 ps
+   * - cells and cell area of the top, tiles, fillers and taps left out
+     - 29,047, 4,510.8 um2
+     - 29,177, 4,541.5 um2
+   * - hold buffers inserted at clock tree, global route, ECO
+     - 1,300, 666, 450
+     - 1,137, 900, 585
+
+The scan output group is met (571.6 ps), and no hold buffer is left on a
+lockup hop, but the ECO's hold repair on extracted wires put two buffers
+(90 ps at SS) behind the OR4 in front of ``u_west_near.return_data[114]``, so
+the ``ul_`` group takes 568.3 ps of 550. The estimate's worst setup is as
+before while its count of ends grew from 33 to 211 (other -34.0 ps with 166,
+scan -31.3 ps with 22), and the final setup fell by 26.7 ps. The tile's
+figures are unchanged. Not taken.
+
+Flat timing passed in both modes at both corners (``make flat-timing-routed``,
+hold at SS +28.8 ps in both). Not run: flat timing of the baseline and
+``make check-views-timing`` of the try, whose sessions were stopped for lack
+of memory on the shared machine (the baseline's own views check passed model
+against flat timing and read the scan output group at 608.1 ps of 600 in flat
+timing), the cell account, sign-off, and a second draw of placement.
+
 Sign-off of try 10
 ------------------
 

@@ -18,6 +18,51 @@ foreach size $env(CTS_BUFFERS) {
     lappend clock_buffers BUF${size}_ASAP7_75t_[lindex $env(VT_TAGS) 0]
 }
 clock_tree_synthesis -buf_list $clock_buffers -max_slew $env(CTS_MAX_SLEW) -max_skew $env(CTS_MAX_SKEW)
+
+# each spare flop on the nearest ungated leaf of the tree
+set block [ord::get_db_block]
+proc ungated {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated $inst]} {
+        lappend leaves $inst
+    }
+}
+set hung 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $leaf]
+        }
+    }
+    set output [lindex [lmap iterm [[lindex $nearest 1] getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    [$inst findITerm CLK] connect [$output getNet]
+    incr hung
+}
+puts "spare flops hung on the tree's leaves: $hung"
 join_regions
 detailed_placement
 estimate_parasitics -placement

@@ -72,6 +72,12 @@ foreach {x0 x1} $edges {
 }
 set spare_slot [expr {3 * $dbu}]
 
+# The spare flops join the clock once the tree is built (flow/top/cts.tcl).
+# As sinks of their own, 160 flops across every channel moved the tree, and
+# the tiles' clock pins came 38 ps early against the near stages, past the
+# unload group's least output delay.
+set spare_clock_now 0
+
 # Each planned repeater keeps one site on either side and the rows above and
 # below free of spares, so that no spare abuts one.
 set site [[lindex [$block getRows] 0] getSite]

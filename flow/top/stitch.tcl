@@ -23,6 +23,9 @@ proc order_key {x y} {
 # flops by the gate that drives their clock pin
 proc unit_of {inst} {
     set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return [$inst getName]
+    }
     expr {[llength [$net getBTerms]] ? [$inst getName] : [$net getName]}
 }
 set units [dict create]
