@@ -338,6 +338,16 @@ dash means that the stage did not reach the figure.
      - -
      - -
      - -
+   * - :doc:`eco-rehearsal`
+     - both levels, ``eco-tile eco-top``, the tile's whole rehearsal sign-off, the top's frozen, equiv and slack
+     - cb896fe with the ECO stage
+     - metal-only ECO, 0 cells changed, 7 and 4 nets rerouted, tile rehearsal SIGNOFF FAIL on record alone
+     - tile +15.5, top +73.0
+     - 0
+     - tile +11.6, top +10.3
+     - -
+     - 0
+     - tile 5,020.1
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

@@ -128,7 +128,7 @@ tree cells more, most of them serving the 160 spare flops, which stand in
 clusters across every channel. The tile needed 370 fewer hold cells, since
 its placement moved with the spares.
 
-Spare flops hung on the top's tree, commit COMMIT
+Spare flops hung on the top's tree, commit fda0fe6
 --------------------------------------------------
 
 The own checks on the layout of bef132c found the top's share of the tile
