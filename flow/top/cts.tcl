@@ -17,10 +17,20 @@ set clock_buffers {}
 foreach size $env(CTS_BUFFERS) {
     lappend clock_buffers BUF${size}_ASAP7_75t_[lindex $env(VT_TAGS) 0]
 }
+
+# The spare flops leave the clock while the tree is built and then hang on
+# its nearest ungated leaf, since as sinks of their own they moved the tree
+# (see flow/top/place.tcl).
+set block [ord::get_db_block]
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_flops $inst
+    }
+}
 clock_tree_synthesis -buf_list $clock_buffers -max_slew $env(CTS_MAX_SLEW) -max_skew $env(CTS_MAX_SKEW)
 
-# each spare flop on the nearest ungated leaf of the tree
-set block [ord::get_db_block]
 proc ungated {inst} {
     while 1 {
         set net [[$inst findITerm A] getNet]
@@ -45,8 +55,7 @@ foreach inst [$block getInsts] {
     }
 }
 set hung 0
-foreach inst [$block getInsts] {
-    if {![string match spare_*_flop_* [$inst getName]]} continue
+foreach inst $spare_flops {
     lassign [$inst getLocation] x y
     set nearest ""
     foreach leaf $leaves {

@@ -124,4 +124,14 @@ join_regions
 detailed_placement
 check_placement
 
+# The spare flops stand on the clock root in the placed top, so that every
+# register is clocked for its checks. The clock tree stage takes them off
+# again while it builds the tree, and then hangs each on a leaf.
+set clock [[[ord::get_db_block] findBTerm clk] getNet]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        [$inst findITerm CLK] connect $clock
+    }
+}
+
 save_stage place 1
