@@ -139,9 +139,9 @@ every 25 um in alternate rows, with end caps at both ends of every row.
 .. figure:: figures/tile_route.png
    :width: 240
 
-   The routed tile (layout of commit 4fe47b6, which the release 1.3 run
-   rebuilds (run record release-1.3)), 73.6 x 105.3 um, with its 16 lane
-   columns lit.
+   The routed tile (layout of commit bef132c, which the release 1.4 run
+   rebuilds (run records spare-cells and release-1.4)), 73.6 x 105.3 um,
+   with its 16 lane columns lit and its 20 spare clusters in blue.
 
 Scan
 ~~~~
@@ -226,9 +226,10 @@ top-floorplan.
 .. figure:: figures/top_route_west.png
    :width: 480
 
-   The west end of the routed top (layout of commit 4fe47b6, which the
-   release 1.3 run rebuilds (run record release-1.3)): the west strip, tiles 0 to 3 and their channels,
-   with the M5 to M7 signal wires.
+   The west end of the routed top (layout of commit fda0fe6, which the
+   release 1.4 run rebuilds (run records spare-cells and release-1.4)): the
+   west strip, tiles 0 to 3 and their channels, with the M5 to M7 signal
+   wires and the spare clusters lit.
 
 The regions are inclusive. The west stage stands in tile 3's channel and the
 east stage in tile 12's, each in the half of its channel (4.968 um) that faces
@@ -323,8 +324,8 @@ corner. flow/top/repeater_spacing.py prints the derivation:
    :width: 600
 
    Tiles 5 to 7 with their channels and the west part of the centre, routed
-   (layout of commit 4fe47b6 (run record release-1.3)), with the plan's
-   repeaters lit. The repeaters' places shift from row to row across each
+   (layout of commit fda0fe6 (run record spare-cells)), with the plan's
+   repeaters and the spare clusters lit. The repeaters' places shift from row to row across each
    channel, and tile 7's channel, next to the centre, holds none.
 
 Repeaters stand only in channels, the centre and the west strip, since the
@@ -745,12 +746,12 @@ nets) as a hand-off view beside the others.
    * - top
      - 80
      - 1,520
-     - 5.08% of 29,925
+     - 5.11% of 29,720
      - 176.1 um2
      - 0.69% of 25,468.5 um2
 
 The tile's outline does not change. Its utilization, taps included, is 65.9%
 with the spares against 66.1% in release 1.3, since its placement moved with
 them and needed 370 fewer hold cells. The macro holds 16 x 380 + 1,520 =
-7,600 spare cells, 1.6% of its 484,581 (cell account of run record
-spare-cells, working build of commit bef132c).
+7,600 spare cells, 1.6% of its 484,376 (cell account of run record
+spare-cells, working build of commit 4d7c947).

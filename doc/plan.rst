@@ -466,21 +466,21 @@ The top's estimate counts about 4,000 repeaters on the buses and 2,000 OR gates
 of the unload merge.
 
 The routed design is larger than planned, and the planned size is corrected to
-the measured one, 484,581 cells at `TILES` = 16 (run records cells-account and
-spare-cells, working build of commit bef132c), of which 7,600 are spare cells
+the measured one, 484,376 cells at `TILES` = 16 (run records cells-account and
+spare-cells, working build of commit 4d7c947), of which 7,600 are spare cells
 for metal-only fixes (Floorplan chapter, section Spare cells). Each routed
 tile holds 28,416 cells: 23,974 from synthesis, 380 spares, the repair
 buffers added at placement, the clock tree and 1,430 hold cells, most of them from the repairs aimed at the router's estimate of
-crosstalk (Floorplan chapter, section Crosstalk). The routed top holds 29,925
+crosstalk (Floorplan chapter, section Crosstalk). The routed top holds 29,720
 cells: 14,390 from synthesis, the 6,409 repeaters of the floorplan's plan
-(Floorplan chapter, section Repeaters), 1,520 spares, 2,898 hold cells, the
+(Floorplan chapter, section Repeaters), 1,520 spares, 2,579 hold cells, the
 clock tree, and the rest from repair on other nets, ports, ties and lockup
 latches. The top's estimate above counted about 4,000 repeaters, at a reach
 of two channels, where the plan needs one. The tile is 9% over its planned
 size, and the top is about twice its estimate. Release 1.3, without spares,
 held 485,372 cells (16 tiles of 28,620 and a top of 27,452).
 
-.. list-table:: Routed cells at `TILES` = 16, layout of commit bef132c
+.. list-table:: Routed cells at `TILES` = 16, layout of commit 4d7c947
    :header-rows: 1
 
    * - part
@@ -490,10 +490,10 @@ held 485,372 cells (16 tiles of 28,620 and a top of 27,452).
      - 454,656
      - 6,080
    * - top
-     - 29,925
+     - 29,720
      - 1,520
    * - all
-     - 484,581
+     - 484,376
      - 7,600
 
 Scan flops take most of the tile's area, so its area is

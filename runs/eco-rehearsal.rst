@@ -105,45 +105,54 @@ before and after the change.
      - +131.2, +60.3
      - +195.2, +93.6
    * - `sanderling_attn`, setup at SS and hold at FF (sign-off)
-     - +74.6, +10.3
-     - +73.0, +10.3
+     - +78.9, +10.3
+     - +78.9, +10.3
    * - `sanderling_attn`, setup at SS and hold at FF (stage)
-     - +78.2, +10.4
-     - +78.2, +10.4
+     - +65.7, +10.5
+     - +65.7, +10.5
    * - `_23132_/B1`, setup at SS
-     - +744.4
-     - +671.5
+     - +743.7
+     - +671.6
    * - `_23132_/B1`, hold at SS and FF
-     - +93.4, +40.8
-     - +149.0, +69.6
-   * - `u_centre.u_value_delay.data_stage[0][73]/D`, setup at SS, hold at FF
-     - +784.3, +25.7
-     - +744.5, +37.7
+     - +93.4, +41.2
+     - +148.1, +69.6
 
-At each level the worst setup path is the same before and after, cell for
-cell and delay for delay: `scan_in[0]` to lane 0, row 3, bit 31 of the
-tile's accumulator, and `scan_in[4]` to `u_west_strip.rst_copy3_n` at the
-top. Its input delay counts from the register that sign-off finds at the
-mean clock arrival. In the tile that was `ul_data[73]` at 230.5 ps before
-the ECO and `u_result_bank.g_row[2].sums[85]` at 233.2 ps after it, and at
-the top `u_centre.u_value_delay.data_stage[6][60]` at 654.5 ps and
-`u_centre.u_result_fifo.g_entry[12].data[97]` at 656.1 ps, so the paths
-start 2.7 and 1.6 ps later. Why the mean moved was not examined further.
-The start figures of sign-off are those of the whole base runs on the same
-start DEF.
+The top's figures are those of its final layout (commit fda0fe6, whose
+routed top commit 4d7c947 rebuilds byte for byte), where the top's sign-off
+reads the same worst paths before and after the ECO. The tile's worst setup
+path is the same before and after, cell for cell and delay for delay:
+`scan_in[0]` to lane 0, row 3, bit 31 of the tile's accumulator. Its input
+delay counts from the register that sign-off finds at the mean clock
+arrival, `ul_data[73]` at 230.5 ps before the ECO and
+`u_result_bank.g_row[2].sums[85]` at 233.2 ps after it, so the path starts
+2.7 ps later. Why the mean moved was not examined further. The start figures
+of sign-off are those of the whole base runs on the same start DEF.
 
 Checks
 ------
 
-The whole tile rehearsal (``signoff run signoff/attn_tile.rehearsal.toml
---out build/signoff-rehearsal/attn_tile``) passed 28 checks and failed one::
+The first whole tile rehearsal (``signoff run signoff/attn_tile.rehearsal.toml
+--out build/signoff-rehearsal/attn_tile``) passed 28 checks and failed one,
+since runs/signoff.csv had no row for it yet::
 
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for attn_tile-rehearsal: run once with --record, and commit it
    SIGNOFF FAIL attn_tile-rehearsal (not signed off): 28 passed; failed: record
 
-The project's own checks on the rehearsal's databases (``make
-rehearsal-checks``, under build/eco/checks):
+Both rehearsals then ran whole with ``--record`` on the working build of
+commit fda0fe6, and their rows were committed (f7e6ecb)::
+
+   SIGNOFF PASS attn_tile-rehearsal: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sanderling_attn-rehearsal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tile's run took 9 minutes 33 seconds and the top's 36 minutes 21
+seconds, beside the base top's own run. The release run of record
+release-1.4 repeats both from a clean checkout.
+
+The project's own checks on the rehearsal's databases of the working build
+before the top's final layout (``make rehearsal-checks``, under
+build/eco/checks):
+
 
 * The scan flush passes on the tile's four chains (7,974 flops) and the
   top's eight (134,744).
@@ -184,8 +193,7 @@ build/eco/faults/.
 Not run
 -------
 
-The whole top rehearsal was not run here, since it needs most of the
-machine's memory. It is ``signoff run signoff/sanderling_attn.rehearsal.toml
---out build/signoff-rehearsal/sanderling_attn``, after which ``make
-rehearsal-ir`` can sum the drops. Both rehearsals fail `record` until their
-rows are written once with ``--record`` and committed.
+On the working build, the own checks ran before the top's final layout, and
+the drop sums waited for the top's whole rehearsal. ``make signoff`` runs
+them all on the final databases, which record release-1.4 reports. Only the
+tile's stage was tried on bad patches.

@@ -388,32 +388,33 @@ Release 1.4 layout, with spares
 
 ``make power-workload THREADS=4``, with the lists of added cells that ``make
 account`` wrote on the same build, ran on the working build of commit
-bef132c, whose layout carries the spare cells of both levels (Floorplan
-chapter, section "Spare cells"). The spare gates and the spare flops are
-kinds of their own. The analysis took 15 minutes 46 seconds on a loaded
-machine, and the tables with the lists of added cells 1 minute 44 seconds.
+4d7c947, whose routed top is byte for byte that of fda0fe6 and of the
+release 1.4 records, and whose tile is that of bef132c. Both carry the spare
+cells (Floorplan chapter, section "Spare cells"), and the spare gates and the
+spare flops are kinds of their own. The analysis took 14 minutes 18 seconds
+on a loaded machine.
 
 ::
 
    mW                       dynamic  internal switching   leakage     total
    tile mean                 14.640     8.817     5.823    0.0519    14.692
    16 tiles                 234.238   141.069    93.169    0.8299   235.068
-   top cells and wires       28.971    13.879    15.092    0.0417    29.012
-   macro                    263.209   154.948   108.261    0.8716   264.081
+   top cells and wires       28.496    13.680    14.816    0.0447    28.540
+   macro                    262.734   154.749   107.985    0.8747   263.609
 
-.. list-table:: Power by kind of cell at TT (mW), release 1.3 rerun against the layout with spares
+.. list-table:: Power by kind of cell at TT (mW), release 1.3 rerun against release 1.4's layout
    :header-rows: 1
 
    * - kind
      - tile, 1.3
-     - tile, spares
+     - tile, 1.4
      - top, 1.3
-     - top, spares
+     - top, 1.4
    * - repeaters
      - 0
      - 0
      - 8.133 (6,409 cells)
-     - 8.130 (6,409)
+     - 8.128 (6,409)
    * - spare gates
      - -
      - 0.000 (340), leakage 0.0004
@@ -423,51 +424,54 @@ machine, and the tables with the lists of added cells 1 minute 44 seconds.
      - -
      - 0.054 (40), leakage 0.0001
      - -
-     - 0.216 (160), leakage 0.0004
+     - 0.218 (160), leakage 0.0004
    * - other buffers
      - 1.075 (1,901)
      - 0.975 (1,774)
      - 0.221 (1,434)
-     - 0.255 (1,475)
+     - 0.261 (1,511)
    * - hold cells
      - 0.236 (1,800)
      - 0.142 (1,430)
      - 0.586 (2,416)
-     - 0.650 (2,898)
+     - 0.534 (2,579)
    * - clock
      - 1.961 (325)
      - 1.925 (325)
      - 3.521 (378)
-     - 3.991 (512)
+     - 3.577 (401)
    * - registers
      - 7.028 (7,934)
      - 7.020 (7,934)
      - 11.015 (7,016)
-     - 10.889 (7,016)
+     - 10.969 (7,016)
    * - logic
      - 4.621 (16,660)
      - 4.575 (16,573)
      - 4.837 (9,799)
-     - 4.877 (10,095)
+     - 4.849 (10,284)
    * - crosstalk repairs, among the above
      - 0.676 (2,429)
      - 0.550 (2,000)
      - 0.128 (526)
-     - 0.189 (696)
+     - 0.081 (381)
    * - level
      - 14.921
      - 14.692
      - 28.316
-     - 29.012
+     - 28.540
 
 The spare gates draw leakage alone, 0.4 uW a tile and 1.4 uW in the top,
 9.8 uW with the spare flops' leakage over the macro at 16 tiles. The spare
 flops draw the clock power of their own clock pins and internal nodes, since
-their data is tied: 0.054 mW a tile and 0.216 mW in the top, 1.08 mW over
-the macro. The top's tree also grew from 378 to 512 cells and from 3.521 to
-3.991 mW, because the 160 spare flops stand in clusters across every
-channel, where the tree had few leaves before. The tile draws 0.229 mW less
-than in release 1.3, mostly in hold cells (1,430 against 1,800) and buffers,
-because its placement moved with the spares. The macro draws 264.081 mW
-against 267.051 mW. The top's sign-off now gives each tile 14.69 mW, this
-run's mean. Only TT was analysed.
+their data is tied: 0.054 mW a tile and 0.218 mW in the top, 1.08 mW over the
+macro. The tile draws 0.229 mW less than in release 1.3, mostly in hold
+cells (1,430 against 1,800) and buffers, because its placement moved with
+the spares. The top draws 0.224 mW more, the spare flops' own power and 23
+more clock buffers. The macro draws 263.609 mW against 267.051 mW. The top's
+sign-off gives each tile 14.69 mW, this run's tile mean.
+
+On the layout of bef132c, where the top's spare flops were sinks of the tree
+builder, the top drew 29.012 mW, with 512 clock cells of 3.991 mW: the tree
+had grown by 134 cells to reach the spare flops in every channel (run record
+spare-cells). Only TT was analysed.

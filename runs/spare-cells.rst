@@ -40,54 +40,71 @@ planned repeater. Both levels pass the spare check, with the worst reach
    * - figure
      - release 1.3
      - spares, bef132c
+     - spare flops hung, fda0fe6
    * - tile cells (spares)
      - 28,620
+     - 28,416 (380)
      - 28,416 (380)
    * - tile hold cells
      - 1,800
      - 1,430
+     - 1,430
    * - tile utilization with taps
      - 66.1%
+     - 65.9%
      - 65.9%
    * - top cells (spares)
      - 27,452
      - 29,925 (1,520)
+     - 29,720 (1,520)
    * - top hold cells
      - 2,416
      - 2,898
+     - 2,579
    * - top clock tree cells
      - 378
      - 512
+     - 401
    * - macro cells at 16 tiles
      - 485,372
      - 484,581
+     - 484,376
    * - tile sign-off, setup at SS
+     - +18.2 ps
      - +18.2 ps
      - +18.2 ps
    * - tile sign-off, hold at FF
      - +12.1 ps
      - +11.6 ps
+     - +11.6 ps
    * - top sign-off, setup at SS
      - +35.8 ps
      - +74.6 ps
+     - +78.9 ps
    * - top sign-off, hold at FF
      - +10.6 ps
+     - +10.3 ps
      - +10.3 ps
    * - top drop, VDD and VSS
      - 1.747% and 1.593%
      - 1.721% and 1.569%
+     - 1.720% and 1.569%
    * - top clock slew at TT, port skew at SS
      - 53.6 ps, 27.0 ps
      - 44.4 ps, 19.4 ps
+     - 51.8 ps, 27.8 ps
    * - tile drop, VDD and VSS
      - 0.246% and 0.204%
+     - 0.267% and 0.252%
      - 0.267% and 0.252%
    * - tile clock slew at TT, port skew at SS
      - 42.4 ps, 18.9 ps
      - 46.7 ps, 19.5 ps
+     - 46.7 ps, 19.5 ps
    * - workload power, macro
      - 267.051 mW
      - 264.081 mW
+     - 263.609 mW
 
 Release 1.3's figures are those of its rebuild at commit bb6cc83 under
 sign-off 1.6d (run record release-1.3). Both levels' whole sign-off passed
