@@ -9,16 +9,19 @@ far side of the NPU, starts the engine and counts its passes. The macro runs on
 one clock, `clk`, at 937.5 ps.
 
 Figures below name the run that made them. The views are those of release
-1.3, whose layout changed at both levels against release 1.2. The repairs of
-the tile's global route and of both levels' ECO aim at the router's estimate
-of crosstalk (Floorplan chapter, section "Crosstalk", and run records
+1.4, whose layout carries spare cells at both levels for metal-only fixes
+(section "Spare cells and metal-only fixes"). The repairs of the tile's
+global route and of both levels' ECO aim at the router's estimate of
+crosstalk (Floorplan chapter, section "Crosstalk", and run records
 top-crosstalk and bus-crosstalk). The top's scan chains start in the west
 strip and end in the west stage, and the tile's start and end beside its scan
 pins (section "Scan"). The top's flow repairs hold from `scan_en`, and its
 ECO sizes up a clock leaf whose registers see more than 70 ps of clock slew
-at SS. The tile holds 28,620 cells and the top 27,452. The figures marked release-1.3 were read from the working build of
-commit 4fe47b6, the layout that release 1.3's run rebuilds (run record
-release-1.3). Figures that stay those of an earlier layout say so.
+at SS. The tile holds 28,416 cells and the top 29,720, of which 380 and
+1,520 are spares. The figures marked release-1.4 were read from the working
+build of commit fda0fe6, whose routed layouts the release 1.4 run rebuilds
+(run records spare-cells and release-1.4). Figures that stay those of an
+earlier layout say so.
 
 Views
 -----
@@ -363,13 +366,17 @@ timing. The router's estimate of crosstalk took up to 9.6 ps more, so the
 hold time was set at about twice the 21 ps that the path needed. Since
 release 1.3 the flow repairs hold from the port, with the port changing at
 the mean arrival. Read so in `shift`, the router's estimate leaves every hold
-path of the top at least 6.8 ps at FF and 15.2 ps at SS in release-1.3.
+path of the top at least 6.8 ps at FF and 15.2 ps at SS in release-1.3, and
+3.1 ps and 21.8 ps in release-1.4.
 Sign-off holds `scan_en` constant in each mode and does not time it. Flat
 timing checks the hold time in `shift` at SS and FF (run record
 checks-flat-timing). In release-1.3 the worst path from the port, still into
 the scan enable of `u_west_strip.rst_stage1_n`, keeps +90.8 ps at FF and
 +172.4 ps at SS with the port held 40 ps, and +56.7 ps and +124.1 ps with the
-port changing as the constraints count it.
+port changing as the constraints count it. In release-1.4 the worst path from
+the port ends at the scan enable of the spare flop `spare_c0r3_flop_1` and
+keeps +125.0 ps at FF and +240.2 ps at SS with the port held 40 ps, and
++75.0 ps and +198.2 ps with the port changing as the constraints count it.
 
 The NPU's own timing should use the Liberty models, whose setup, hold and
 clock-to-output arcs hold the macro's side of each path. The SDC files carry
@@ -430,10 +437,10 @@ held at the supply over its whole length.
 Sign-off's power check simulates the engine bench's workload run on the
 routed top's netlist and annotates every pin of the top from it. A tile
 counts as the hard macro that its Liberty model describes, at the power that
-the sign-off configuration gives it (`macro_mw`). That figure is 14.92 mW,
+the sign-off configuration gives it (`macro_mw`). That figure is 14.69 mW,
 the mean tile of the workload analysis (run record power-workload), because
 the tile's own sign-off measures its bench's directed run, which draws
-10.78 mW in release-1.3.
+10.66 mW in release-1.4.
 
 .. list-table:: Current and static drop, TT, 0.70 V
    :header-rows: 1
@@ -442,40 +449,42 @@ the tile's own sign-off measures its bench's directed run, which draws
      - value
      - source
    * - power of the macro
-     - 266.7 mW, of which 238.7 mW in the 16 tiles at 14.92 mW each
-     - the top's sign-off in release-1.3
+     - 263.3 mW, of which 235.0 mW in the 16 tiles at 14.69 mW each
+     - the top's sign-off in release-1.4
    * - current per rail
-     - 381.0 mA
-     - the power over 0.70 V, and the sum over the straps
+     - 376.1 mA
+     - the power over 0.70 V
    * - current per strap
-     - VDD 4.69 to 8.41 mA, VSS 4.89 to 8.40 mA, mean 5.77 mA
+     - VDD 4.69 to 8.41 mA, VSS 4.89 to 8.40 mA, mean 5.77 mA, at 381.0 mA
+       a rail
      - vias into each strap in the IR step of the top's sign-off in
-       release-1.3, summed by checks/view_pin_table.py --currents
+       release-1.3, summed by checks/view_pin_table.py --currents; not
+       summed again for release 1.4
    * - straps that draw the most
      - over the central region, 8.41 mA at x = 727.56 um (VDD) and 8.40 mA at
        x = 724.96 um (VSS)
      - as above
    * - static drop of the top's grid
-     - VDD 1.75% (12.2 mV), VSS 1.59% (11.2 mV)
-     - the top's sign-off in release-1.3
+     - VDD 1.72% (12.0 mV), VSS 1.57% (11.0 mV)
+     - the top's sign-off in release-1.4
    * - static drop within a tile
-     - VDD 0.25% (1.7 mV), VSS 0.20% (1.4 mV)
-     - the tile's sign-off in release-1.3, at the tile's own 10.78 mW
+     - VDD 0.27% (1.9 mV), VSS 0.25% (1.8 mV)
+     - the tile's sign-off in release-1.4, at the tile's own 10.66 mW
    * - drop of both levels
-     - VDD 1.99%, VSS 1.80%
+     - VDD 1.99%, VSS 1.82%
      - the sum of the two (checks/ir_sum.py, as ``make check-ir-sum`` runs
        it), against the specification's 3% per rail
 
 The specification's 3% per rail counts from the M9 straps and is shared
 between the top (2.6%) and the tile (0.4%), so the shares leave nothing for
-the NPU grid. Measured, the macro leaves 1.01% of VDD (7.1 mV) and 1.20% of
-VSS (8.4 mV). Note that the tile's drop was taken at its directed run's
-10.78 mW. Scaled to the workload's 14.92 mW it would be about 0.34% on VDD
-and 0.28% on VSS, still within the tile's share, and would leave about 0.91%
-of VDD (6.4 mV) and 1.12% of VSS (7.9 mV). Any drop of the NPU grid up to the
+the NPU grid. Measured, the macro leaves 1.01% of VDD (7.1 mV) and 1.18% of
+VSS (8.3 mV). Note that the tile's drop was taken at its directed run's
+10.66 mW. Scaled to the workload's 14.69 mW it would be about 0.37% on VDD
+and 0.35% on VSS, still within the tile's share, and would leave about 0.91%
+of VDD (6.4 mV) and 1.08% of VSS (7.6 mV). Any drop of the NPU grid up to the
 straps adds to these figures and must come from the NPU's own budget.
 
-.. list-table:: Power at TT in steady traffic, from the workload analysis of release 1.3's layout (mW)
+.. list-table:: Power at TT in steady traffic, from the workload analysis of release 1.4's layout (mW)
    :header-rows: 1
 
    * - level
@@ -484,28 +493,29 @@ straps adds to these figures and must come from the NPU's own budget.
      - leakage
      - total
    * - tile, mean of 16
-     - 8.96
-     - 5.90
-     - 0.07
-     - 14.92
+     - 8.82
+     - 5.82
+     - 0.05
+     - 14.69
    * - top cells and wires
-     - 13.56
-     - 14.72
+     - 13.68
+     - 14.82
      - 0.04
-     - 28.32
+     - 28.54
    * - macro
-     - 156.86
-     - 109.05
-     - 1.13
-     - 267.05
+     - 154.75
+     - 107.99
+     - 0.87
+     - 263.61
 
 The workload analysis (``make power-workload``) annotates every net of both
 routed netlists from one pass period of the workload. It ran on the working
-build of commit bb6cc83, whose flow and layout are those of release 1.3
-(run record power-workload, section "Rerun on the release 1.3 layout"). The
-tiles range from 14.58 to 15.14 mW. Of the top's 28.32 mW, the planned
-repeaters draw 8.13 mW and the clock tree 3.52 mW. The 14.92 mW that the top's sign-off gives each tile is the tiles'
-mean.
+build of commit 4d7c947, whose routed layouts are those of release 1.4 (run
+record power-workload, section "Release 1.4 layout, with spares"). The tiles
+range from 14.36 to 14.91 mW. Of the top's 28.54 mW, the planned repeaters
+draw 8.13 mW, the clock tree 3.58 mW and the spare flops 0.22 mW. The spare
+gates draw leakage alone, under 10 uW over the macro. The 14.69 mW that the
+top's sign-off gives each tile is the tiles' mean.
 
 Scan
 ----
@@ -529,28 +539,25 @@ tile on the chain and adds no cycle. The Floorplan chapter, both sections
    * - chains
      - 8, chain c threading tiles 2c and 2c + 1
    * - flops a chain
-     - 15,868 of two tiles (tile chains of 1,983, 1,984, 1,983 and 1,984
-       flops) and the top's share below
+     - 15,948 of two tiles (tile chains of 1,993, 1,994, 1,993 and 1,994
+       flops, 40 spare flops of each tile among them) and the top's share
+       below
    * - top flops on chains 0 to 7
-     - 936, 860, 860, 878, 884, 860, 860 and 862 (7,000 in all)
+     - 962, 960, 873, 861, 924, 860, 860 and 860 (7,160 in all, 160 of them
+       spares)
    * - chain lengths, chains 0 to 7
-     - 16,804, 16,728, 16,728, 16,746, 16,752, 16,728, 16,728 and 16,730
+     - 16,910, 16,908, 16,821, 16,809, 16,872, 16,808, 16,808 and 16,808
    * - flops in all
-     - 133,944
-   * - first flop, chains 0 to 7
-     - `seq_error`, `seq_done`, `seq_busy`, `rst_copy4_n`, `rst_copy3_n`,
-       `rst_copy2_n`, `rst_stage1_n` and `enable` of `u_west_strip`
-   * - last flop, chains 0 to 7
-     - `return_data` bits 5, 24, 42, 62, 81, 99, 118 and 127 of
-       `u_west_stage.u_stage`
-   * - first and last flop, tile chains 0 to 3
-     - in `u_accumulator.g_lane[0].u_lane`, from `g_row[3].accumulator[31]`
-       to `g_row[1].flag`, `g_row[0].flag` to `g_row[2].flag`,
-       `g_row[2].accumulator[31]` to `g_row[3].flag`, and
-       `g_row[1].accumulator[31]` to `g_row[0].accumulator[31]`
+     - 134,744
+   * - first and last flop
+     - each top chain starts on the flop of the west strip nearest its scan
+       input and ends on the register of the west stage nearest its scan
+       output; each tile chain starts and ends on the flops nearest its own
+       scan pins, in `u_accumulator.g_lane[0].u_lane`
    * - polarity
-     - no chain inverts, because the scan flops drive only QN and all eight
-       chains have an even length
+     - the scan flops drive only QN, so a chain of odd length inverts: top
+       chains 2 and 3 invert and the others do not, and of a tile's chains
+       0 and 2 invert, 1 and 3 do not
    * - shift
      - `scan_en` high, `clk` at 10 ns, timed at SS and FF
    * - capture
@@ -561,13 +568,64 @@ so every flop shifts on every clock edge while it is high. The shift does not
 depend on `rst_n` or on any functional input, which the scan flush leaves
 unknown. A shift leaves the engine in an arbitrary state, so a reset must
 follow before functional use. In the `func` mode `scan_en` must be held low.
-The chain lengths, ends and polarities were traced through the routed
-netlists of release-1.3, and the lengths agree with those that the top's
-placement stitched. The scan flush (the bench of run record checks-scan)
-shifted through all eight chains of the release 1.3 netlists with those
-lengths and polarities and gave SCAN PASS, as it did through the tile's four
-chains alone. No test patterns have been generated and no fault coverage has
+The chain lengths and polarities are those that the scan flush (the bench
+of run record checks-scan) traced through the routed netlists of
+release-1.4, where it gave SCAN PASS through all eight chains and through the
+tile's four chains alone, and the top's lengths agree with those that its
+placement stitched. Release 1.3, without spares, had even chains that did
+not invert. No test patterns have been generated and no fault coverage has
 been measured.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare cells for fixes of function after tape-out that
+change metal alone. Each tile holds 20 clusters and the top 80, in the west
+strip, in every channel and across the centre, and every cluster holds 4
+inverters (INVx2), BUFx2 twice, BUFx4, NAND2 and NOR2 twice each, AOI21,
+OAI21, XOR2, XNOR2, two scan flip-flops (SDFHx1) and a TIEHI and a TIELO
+cell, all of the LVT flavour. Every cell of either level lies within 24 um
+of a spare of every kind. A fix of two gates at that reach adds about 65 ps
+to its path at SS (Floorplan chapter, section "Spare cells").
+
+Every spare gate's inputs are tied to its cluster's TIELO on the net
+`spare_<cluster>_tie_low`, and its output is open. A spare flop has its data
+input tied, its scan enable on `scan_en`, its clock on a leaf of the tree,
+and its scan input and output on a chain, so a fix that uses one keeps every
+flop on a chain and needs no new clock branch. The spares draw only leakage
+until used, and the spare flops the clock power of their leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - build output
+     - content
+   * - spare table
+     - attn_tile_spares.tsv, sanderling_attn_spares.tsv
+     - every spare of the level: name, kind, cell, site (x and y in um of
+       its lower left corner), cluster and tie nets
+
+A metal-only fix is an ECO on the database that each level's sign-off
+judges, which ``make`` rebuilds from the frozen commit: the tile after its
+ECO and final stages (final/attn_tile.odb), the top after its ECO
+(route.odb). The fix is a patch under eco/, a list of connections that takes
+spare pins off their tie and joins them and moved loads to the nets that it
+names. ``make eco-tile`` and ``make eco-top`` apply it to a copy, remove
+the wires of exactly the nets that it touches, route them again
+incrementally, and write the level's DEF, netlist, parasitics, GDS, timing
+summary and a report of the spares used and of every net whose wires
+changed, with the reason for each net beyond the patch. No cell is added,
+moved or removed. Each level's rehearsal configuration in signoff/ then runs
+the whole sign-off with the same locked limits and a frozen table whose
+start is the database of the base sign-off. It keeps the base layers, the
+placement, the pins and pin order, the outline and the ports, and its
+goals allow no cell added, removed or moved and ask at least as many nets
+rerouted as the patch touches. A rehearsal also keeps `logic`, since it
+changes no function. A real fix drops `logic` and gives sign-off the
+resynthesized RTL's netlist, against which the equivalence check then
+compares the layout. ``make rehearsal-checks`` runs the project's own scan
+flush, lane-column report, flat timing and drop sums on the fixed layout.
 
 Status
 ------
@@ -579,49 +637,58 @@ Status
      - state
      - run record
    * - `attn_tile`
-     - SIGNOFF PASS in the release run, 28 checks pass, and SIGNOFF PASS
-       with ``--release``
-     - release-1.3
+     - SIGNOFF PASS with ``--release`` in the release run, 28 checks pass
+     - release-1.4
    * - `sanderling_attn`
-     - SIGNOFF PASS in the release run, 30 checks pass with the lock and the
-       record compared, and SIGNOFF PASS with ``--release``
-     - release-1.3
+     - SIGNOFF PASS with ``--release`` in the release run, 30 checks pass
+       with the lock and the record compared
+     - release-1.4
+   * - metal-only rehearsal of both levels
+     - SIGNOFF PASS at both levels with the frozen check: no cell added,
+       removed or moved, 7 and 4 nets rerouted
+     - release-1.4, eco-rehearsal
+   * - spare cells of both levels
+     - every kind within 24 um of every cell (worst 20.5 um in the tile,
+       21.1 um in the top), ties, holds and clearance as planned
+     - release-1.4, checks-spares
    * - static IR drop of both levels
-     - passes, VDD 1.99% and VSS 1.80% against 3%
-     - release-1.3
+     - passes, VDD 1.99% and VSS 1.82% against 3%
+     - release-1.4
    * - flat timing across the levels
      - passes in both modes at SS and FF, every net annotated, least hold
-       +40.6 ps at FF and least setup +194.3 ps at SS across a tile's edge,
-       and with `scan_en` held 40 ps its least hold in `shift` is +90.8 ps at
-       FF and +172.4 ps at SS
-     - release-1.3, checks-flat-timing
+       +33.4 ps at FF and least setup +213.3 ps at SS across a tile's edge,
+       and with `scan_en` held 40 ps its least hold in `shift` is +125.0 ps
+       at FF and +240.2 ps at SS
+     - release-1.4, checks-flat-timing
    * - top's views against each other and the frozen die
-     - the pin and supply tables of this chapter match the release 1.3 LEF
+     - the pin and supply tables of this chapter match the release 1.4 LEF
        (checks/view_pin_table.py --check), and the LEF agrees with the GDS
        and with the Liberty models' ports
-     - release-1.3
+     - release-1.4
    * - scan flush of both levels
-     - passes on all chains of the release 1.3 netlists
-     - release-1.3
+     - passes on all chains of the release 1.4 netlists and of the
+       rehearsal's, flops counted by Liberty function
+     - release-1.4, checks-scan
    * - top's Liberty models against flat timing
-     - pass at SS and FF, worst gap 1.2 ps (`res_data[29]` setup at SS),
+     - pass at SS and FF, worst gap 1.2 ps (`seq_busy` setup at SS),
        against a tolerance of 10 ps
-     - release-1.3, checks-views-timing
+     - release-1.4, checks-views-timing
    * - tile's port budgets in flat timing
-     - pass at SS: broadcast and reset 528.6 ps of 650, unload 527.0 of 550,
-       scan in 605.9 of 700, scan out 583.9 of 600
-     - release-1.3, checks-views-timing
+     - pass at SS: broadcast and reset 426.5 ps of 650, unload 504.9 of 550,
+       scan in 612.5 of 700, scan out 576.8 of 600
+     - release-1.4, checks-views-timing
    * - crosstalk
      - not analyzed by sign-off. The router's estimate, which is not a
        sign-off figure, misses setup on the top in `func` and meets the rest
-       (table below). The longest run of one bus net beside another net is
-       89.1 um on M6, and 51.7% of the bus wire has a neighbour one track
-       away. The pending item ``crosstalk`` stands for it
-     - release-1.3, with the checks of bus-crosstalk, top-crosstalk
+       (table below). On release 1.3's layout the longest run of one bus net
+       beside another net was 89.1 um on M6, and 51.7% of the bus wire had a
+       neighbour one track away (not measured again). The pending item
+       ``crosstalk`` stands for it
+     - spare-cells, with the checks of bus-crosstalk, top-crosstalk
    * - cell count
-     - open, 485,372 cells routed at 16 tiles against about 430,000 (top
-       27,452, tile 28,620)
-     - release-1.3, cells-account
+     - open, 484,376 cells routed at 16 tiles against about 430,000 (top
+       29,720, tile 28,416, 7,600 spares in all)
+     - spare-cells, cells-account
    * - reset reach and mutant survivors
      - open, 16 of 32 removed resets show at no port, and mutants survive
        the benches in three rows of the pending list
@@ -629,7 +696,7 @@ Status
        ``mutant-tile-valid-resets``)
      - checks-reset, bench-mutants
 
-.. list-table:: Router's estimate of crosstalk, worst slack (ps) and endpoints below 0, release-1.3
+.. list-table:: Router's estimate of crosstalk, worst slack (ps) and endpoints below 0, release-1.4 (working build of fda0fe6)
    :header-rows: 1
 
    * - level and mode
@@ -638,32 +705,32 @@ Status
      - hold at FF
      - hold at SS
    * - top, `func`
-     - 18,254
-     - -24.7, 81
-     - +6.8, 0
-     - +15.2, 0
+     - 18,414
+     - -57.7, 38
+     - +3.1, 0
+     - +21.8, 0
    * - top, `shift`
-     - 25,286
-     - +4,060.1, 0
-     - +6.8, 0
-     - +15.2, 0
+     - 25,606
+     - +2,870.1, 0
+     - +3.1, 0
+     - +21.8, 0
    * - tile, `func`
-     - 16,046
-     - +13.1, 0
-     - +9.2, 0
-     - +29.2, 0
+     - 16,086
+     - +7.0, 0
+     - +11.2, 0
+     - +27.9, 0
    * - tile, `shift`
-     - 24,026
-     - +7,106.4, 0
-     - +9.2, 0
-     - +28.4, 0
+     - 24,106
+     - +7,092.1, 0
+     - +11.2, 0
+     - +27.9, 0
 
 The top's share of each tile port group is read at SS in the top's own
 timing, from each tile's mean clock arrival by its view, as the tile budget
 cross-check reads it in flat timing. `scan_en` is constant in `func` and is
 not timed.
 
-.. list-table:: Top's share of the tile port groups at SS (ps), release-1.3
+.. list-table:: Top's share of the tile port groups at SS (ps), release-1.4 (working build of fda0fe6)
    :header-rows: 1
 
    * - group
@@ -672,25 +739,27 @@ not timed.
      - with the estimate
    * - `bc_*`, `rst_n`
      - 650
-     - 525.8
-     - 699.1 (tile 4 `bc_key[53]`)
+     - 422.7
+     - 716.0 (tile 4 `bc_key[56]`)
    * - `ul_*`
      - 550
-     - 529.8
-     - 712.2 (tile 11 `ul_data[117]`)
+     - 508.9
+     - 711.3 (tile 5 `ul_data[18]`)
    * - `scan_in*`
      - 700
-     - 603.3
-     - 724.3 (tile 10 `scan_in[0]`)
+     - 608.7
+     - 692.5 (tile 9 `scan_in[0]`)
    * - `scan_out*`
      - 600
-     - 587.6
-     - 668.1 (tile 9 `scan_out[3]`)
+     - 585.2
+     - 646.5 (tile 9 `scan_out[3]`)
 
-Without the estimate the top keeps every budget. With it every group is over
-its budget, which the budgets, split for sign-off's timing, do not allow for
+Without the estimate the top keeps every budget. With it three groups are
+over their budget, which the budgets, split for sign-off's timing, do not allow for
 (Floorplan chapter, section "Crosstalk"). The items marked open above, and
 crosstalk, stand in ``signoff/pending`` with their figures, as the README
 lists them. Neither the Liberty models nor sign-off count crosstalk. The
-crosstalk figures were read on the layout of release 1.3 by the checks of run
-record bus-crosstalk (``make bus-coupling`` and ``make bus-crosstalk-all``).
+estimate's figures were read by ``make bus-crosstalk-all`` on the working
+build of commit fda0fe6, whose layouts the release 1.4 run rebuilds (run
+record spare-cells), and the coupled runs by ``make bus-coupling`` on release
+1.3's layout (run record bus-crosstalk).

@@ -348,9 +348,59 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 5,020.1
+   * - :doc:`checks-spares`, section "Placement fixed"
+     - both levels, ``check-spares``
+     - bef132c
+     - spare cells of the routed levels: PASS, worst reach 20.5 and 21.1 um of 24
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`spare-cells`
+     - both levels, ``handoff``, whole sign-off of each level with --record
+     - bef132c
+     - SIGNOFF PASS at both levels; tile unload budget in the top's timing 584.2 of 550 ps and -9.4 ps early
+     - tile +18.2, top +74.6
+     - 0
+     - tile +11.6, top +10.3
+     - -
+     - 0
+     - tile 5,020.1
+   * - :doc:`top-crosstalk`, section "Try 11"
+     - `sanderling_attn`, ``handoff`` and ``bus-crosstalk-all``, the top's tree at 50 ps and hold repair before routing kept off the tiles' outputs
+     - fe76d2b with the try's changes
+     - ECO on the routed top; the estimate at -34.0 ps setup (211 ends), the ``ul_`` budget at 568.3 of 550 ps; not taken
+     - +32.1
+     - 0
+     - +10.9
+     - -
+     - 0
+     - 4,541.5
+   * - :doc:`spare-cells`, section "Spare flops hung on the top's tree"
+     - both levels and both rehearsals, whole sign-off with --record
+     - fda0fe6
+     - SIGNOFF PASS at both levels and both rehearsals; tile budgets in the top's timing met
+     - tile +18.2, top +78.9
+     - 0
+     - tile +11.6, top +10.3
+     - -
+     - 0
+     - tile 5,020.1, top 4,549.7
+   * - :doc:`release-1.4`
+     - both levels and both rehearsals, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, the top's rehearsal and the own checks by their targets
+     - 4d7c947
+     - SIGNOFF PASS at both levels with --release and at both rehearsals, every own script passing
+     - tile +18.2, top +78.9
+     - 0
+     - tile +11.6, top +10.3
+     - -
+     - 0
+     - tile 5,020.1, top 4,549.7
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
 :doc:`checks-flat-timing`, :doc:`checks-views`,
-:doc:`checks-views-timing`, :doc:`bench-reset`, :doc:`bench-mutants` and
-:doc:`bus-crosstalk`.
+:doc:`checks-views-timing`, :doc:`checks-spares`, :doc:`bench-reset`,
+:doc:`bench-mutants` and :doc:`bus-crosstalk`.

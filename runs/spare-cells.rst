@@ -194,5 +194,59 @@ budgets in the top's own timing at SS pass on both sides:
 The tile is unchanged, since its spare flops hang on its own tree without
 such a cost (its port budgets and sign-off passed above).
 
+Router's estimate of crosstalk
+------------------------------
+
+``make bus-crosstalk-all THREADS=4`` on the working build of the final
+layout (fda0fe6, rebuilt byte for byte by 4d7c947):
+
+.. list-table:: Worst slack with the estimate (ps) and endpoints below 0
+   :header-rows: 1
+
+   * - level, mode, check
+     - release 1.3
+     - release 1.4
+   * - top, `func`, setup at SS
+     - -24.7, 81 of 18,254
+     - -57.7, 38 of 18,414
+   * - top, both modes, hold at FF
+     - +6.8
+     - +3.1
+   * - tile, `func`, setup at SS
+     - +13.1
+     - +7.0
+   * - tile, both modes, hold at FF
+     - +9.2
+     - +11.2
+   * - top's share of the tile port groups with it (bc, ul, scan_in, scan_out)
+     - 699.1, 712.2, 724.3, 668.1
+     - 716.0, 711.3, 692.5, 646.5
+
+The top's worst end is one scan hop, from
+`u_centre.u_stream_input.head_key[28]` in the centre to
+`u_west_stage.u_stage.return_data[99]` in tile 3's channel, about 400 um
+through five slew buffers, which keeps 317.1 ps without the estimate and
+loses 374.8 ps with it:
+
+::
+
+    without     stage      with     stage    change  pin
+      733.8               774.4                      u_centre.u_stream_input.head_key[28]$_DFFE_PP_/QN
+      786.2      52.4     893.5     119.1     +66.8  load_slew5586/Y
+      875.3      89.1    1062.9     169.5     +80.4  load_slew5587/Y
+      953.4      78.2    1198.7     135.8     +57.6  load_slew5588/Y
+     1059.1     105.6    1383.1     184.4     +78.8  load_slew5589/Y
+     1136.7      77.7    1475.1      92.0     +14.3  load_slew5590/Y
+     1145.4       8.7    1520.2      45.1     +36.4  u_west_stage.u_stage.return_data[99]$_DFF_P_/SI
+
+The spare flops joined the chains as units of their own, and the place
+order of the units now puts one block end in the centre and the next in the
+west stage, so one hop crosses the west half of the die. The other classes
+sit between -17.7 ps (return) and +126.6 ps (far), and the count of ends
+below 0 fell from 81 to 38. Hold at FF with the estimate is +3.1 ps, on a
+scan hop from the spare flop `spare_c19r3_flop_0` in the centre, against
++6.8 ps. The estimate is no sign-off figure, and the pending item crosstalk
+gives these figures. The stitch order was not changed for it.
+
 Not run on the first placement: the top's sign-off, flat timing, and the
 router's estimate of crosstalk.
