@@ -151,7 +151,8 @@ taken.
 
 Continuous integration (``env -i PATH=$PATH HOME= .ci/run``) passed from a
 clean clone of commit 4d7c947 in 10 minutes 34 seconds, beside the release
-run.
+run. It passed again from a clean clone of commit db592d0, which
+declares the release and changes documents alone, in 7 minutes 47 seconds.
 
 Not run
 -------
