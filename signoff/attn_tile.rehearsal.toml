@@ -4,7 +4,8 @@ design = "designs/attn_tile.json"
 
 # The rehearsal of a metal-only fix (Design review, DR-25, DR-26 and DR-28):
 # two spare inverters of one cluster are spliced into one net of the routed
-# tile, which must keep its function, cells, fill and base layers.
+# tile, which must keep its function, cells, fill and base layers. The fix is
+# routed on M2 to M4 with every other net held, so V4 and above are held.
 [files]
 synth = "build/attn_tile/synth.v"
 def = "build/eco/attn_tile/attn_tile.def"
@@ -13,6 +14,7 @@ gds = "build/eco/attn_tile/attn_tile.gds"
 [frozen]
 start = "build/attn_tile/final/attn_tile.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "logic"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"

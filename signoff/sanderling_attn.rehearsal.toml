@@ -6,7 +6,11 @@ patience = 4
 # The rehearsal of a metal-only fix (Design review, DR-25, DR-26 and DR-28):
 # two spare inverters of one cluster are spliced into one net of the routed
 # top, which must keep its function, cells, fill and base layers. The tiles
-# are the base's.
+# are the base's. Since release 1.5 the top's ECO stage runs the pass error
+# flag, so this rehearsal runs outside make signoff, by make
+# signoff-rehearsal-top with ECO_TOP_PATCH=eco/sanderling_attn.rehearsal.tcl
+# and ECO_TOP_LAYERS=M2-M4 on the command line, which replaces the flag's
+# ECO in the build folder.
 [files]
 synth = "build/sanderling_attn/synth.v"
 def = "build/eco/sanderling_attn/sanderling_attn.def"
@@ -15,6 +19,7 @@ gds = "build/eco/sanderling_attn/sanderling_attn.gds"
 [frozen]
 start = "build/sanderling_attn/route.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "logic"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
