@@ -9,6 +9,15 @@ set reach_limit [expr {$env(REACH) * $dbu}]
 set vt [lindex $env(VT_TAGS) 0]
 set misses 0
 
+# An ECO'd level comes with its spare table, whose column used marks the
+# spares that the ECO took, and with the ECO's own list of them.
+set eco [expr {[info exists env(TABLE)] || [info exists env(USED)]}]
+foreach name [expr {$eco ? {TABLE USED} : {}}] {
+    if {![info exists env($name)] || $env($name) eq ""} {
+        error "an ECO'd level needs TABLE and USED, and $name is not given"
+    }
+}
+
 proc miss {text} {
     puts "MISS $text"
     incr ::misses
@@ -19,6 +28,9 @@ proc um {value} {
 }
 
 puts "spares check of [$block getName] ($level), $env(DATABASE)"
+if {$eco} {
+    puts "ECO'd: spare table $env(TABLE), spares used $env(USED)"
+}
 
 # kind, cell and count in every cluster
 set plan {
@@ -46,9 +58,11 @@ set gate_kinds [lsearch -all -inline -not -regexp $kinds {^(flop|tiehi|tielo)$}]
 # spares by cluster and kind
 set clusters {}
 set spare_count 0
+set spare_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
+    dict set spare_insts $name $inst
     if {![regexp {^spare_(c\d+r\d+)_([a-z0-9]+)_\d+$} $name -> cluster kind] || $kind ni $kinds} {
         miss "$name is named like a spare but fits no kind of the plan"
         continue
@@ -202,13 +216,150 @@ proc chain_sink {end} {
         || [string match DLL* [$master getName]] && $pin eq "D"}
 }
 
+# What a spare is used for, empty while it stands as placed: an input off
+# its tie, an output on a net, a tie's output on a load beyond its cluster's
+# spares, or for a flop its data off the tie or its output on loads beyond
+# the chain's next element.
+proc spare_use {inst kind cluster tie} {
+    set uses {}
+    switch $kind {
+        flop {
+            set net [[$inst findITerm D] getNet]
+            if {$tie eq "NULL" || $net ne $tie} {
+                lappend uses "D on [net_name $net]"
+            }
+            set net [[$inst findITerm QN] getNet]
+            set chain 0
+            set loads {}
+            foreach sink [expr {$net eq "NULL" ? {} : [sinks_through $net]}] {
+                if {[chain_sink $sink] && !$chain} {
+                    set chain 1
+                } else {
+                    lappend loads [describe $sink]
+                }
+            }
+            if {[llength $loads]} {
+                lappend uses "QN reaches [join $loads {, }]"
+            }
+        }
+        tielo {
+            set net [[$inst findITerm L] getNet]
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && ![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+                        lappend uses "L drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend uses "L drives port [$bterm getName]"
+                }
+            }
+        }
+        default {
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($tie eq "NULL" || $net ne $tie)} {
+                    lappend uses "$pin on [net_name $net]"
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    lappend uses "$pin drives [$net getName]"
+                }
+            }
+        }
+    }
+    join $uses ", "
+}
+
+# the spare table's marks, checked against the ECO's list and the database
+set marks {}
+if {$eco} {
+    set table [open $env(TABLE)]
+    set header [split [gets $table] \t]
+    foreach column {name cell x_um y_um used} {
+        set position($column) [lsearch -exact $header $column]
+        if {$position($column) < 0} {
+            error "$env(TABLE): no column $column in the header"
+        }
+    }
+    while {[gets $table line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $header] || [lindex $fields $position(used)] eq ""} {
+            error "$env(TABLE): line not understood: $line"
+        }
+        foreach column {name cell x_um y_um used} {
+            set $column [lindex $fields $position($column)]
+        }
+        if {[dict exists $marks $name]} {
+            miss "$name is in the spare table twice"
+            continue
+        }
+        dict set marks $name $used
+        if {![dict exists $spare_insts $name]} {
+            miss "$name of the spare table is no spare of the database"
+            continue
+        }
+        set inst [dict get $spare_insts $name]
+        lassign [$inst getLocation] x y
+        set found [list [[$inst getMaster] getName] [um $x] [um $y]]
+        if {[list $cell $x_um $y_um] ne $found} {
+            miss "$name: the spare table gives $cell at ($x_um, $y_um) um, the database [lindex $found 0] at ([lindex $found 1], [lindex $found 2]) um"
+        }
+    }
+    close $table
+    foreach name [dict keys $spare_insts] {
+        if {![dict exists $marks $name]} {
+            miss "$name is not in the spare table"
+        }
+    }
+
+    set listed {}
+    set list_file [open $env(USED)]
+    if {[gets $list_file line] < 0 || $line ne [join {spare kind cluster x_um y_um} \t]} {
+        error "$env(USED): the header is not spare, kind, cluster, x_um, y_um"
+    }
+    while {[gets $list_file line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 3]]
+            || ![string is double -strict [lindex $fields 4]]} {
+            error "$env(USED): line not understood: $line"
+        }
+        lassign $fields name kind cluster x_um y_um
+        if {[dict exists $listed $name]} {
+            miss "$name is on the ECO's list of spares used twice"
+            continue
+        }
+        dict set listed $name 1
+        if {![dict exists $spare_insts $name]} {
+            miss "$name on the ECO's list of spares used is no spare of the database"
+            continue
+        }
+        set inst [dict get $spare_insts $name]
+        lassign [$inst getLocation] x y
+        if {"spare_${cluster}_${kind}" ne [regsub {_\d+$} $name {}]
+            || abs($x_um * $dbu - $x) > $dbu / 2000 || abs($y_um * $dbu - $y) > $dbu / 2000} {
+            miss "$name: the ECO's list gives $kind of $cluster at ($x_um, $y_um) um, the database stands it at ([um $x], [um $y]) um"
+        }
+        if {![dict exists $marks $name] || [dict get $marks $name] eq "-"} {
+            miss "$name is on the ECO's list of spares used but not marked in the spare table"
+        }
+    }
+    close $list_file
+    dict for {name mark} $marks {
+        if {$mark ne "-" && ![dict exists $listed $name]} {
+            miss "$name is marked used by $mark in the spare table but is not on the ECO's list"
+        }
+    }
+}
+
 set clock_port [$block findBTerm clk]
 set scan_port [$block findBTerm scan_en]
 
 # kinds, ties and protection by cluster
 puts ""
-puts [format "%-7s %8s %8s  %s  %7s %7s %6s %7s" cluster x_um y_um [join [lmap kind $kinds {format %-5s $kind}]] \
-    tied open flops held]
+puts [format "%-7s %8s %8s  %s  %7s %7s %6s %7s %5s" cluster x_um y_um [join [lmap kind $kinds {format %-5s $kind}]] \
+    tied open flops held used]
+set taken_spares {}
+set left_spares {}
 foreach cluster $clusters {
     set tie [$block findNet spare_${cluster}_tie_low]
     if {$tie eq "NULL"} {
@@ -233,6 +384,7 @@ foreach cluster $clusters {
     set open_expected 0
     set flops_good 0
     set held 0
+    set used 0
     set xs {}
     set ys {}
     foreach kind $kinds {
@@ -250,6 +402,25 @@ foreach cluster $clusters {
                 miss "$name is a [[$inst getMaster] getName], not a $plan_cell($kind)"
             }
 
+            # use against the table's mark
+            set use [spare_use $inst $kind $cluster $tie]
+            set mark [expr {[dict exists $marks $name] ? [dict get $marks $name] : "-"}]
+            set taken 0
+            if {$use ne ""} {
+                incr used
+            }
+            if {$eco && $use ne "" && $mark eq "-"} {
+                miss "$name is used ($use) but not marked in the spare table"
+            } elseif {$eco && $use eq "" && $mark ne "-"} {
+                miss "$name is marked used by $mark in the spare table but is not used"
+            } elseif {$eco && $use ne ""} {
+                set taken 1
+                lappend taken_spares [list $name $kind $mark $use]
+            }
+            if {$use eq "" && $mark eq "-"} {
+                lappend left_spares $inst
+            }
+
             # protection
             set status [$inst getPlacementStatus]
             set touch [$inst isDoNotTouch]
@@ -262,13 +433,16 @@ foreach cluster $clusters {
                 miss "$name is dont_touch, which the clock tree and the chains need free"
                 set protected 0
             }
-            if {$kind ne "flop" && !$touch} {
+            if {$kind ne "flop" && !$touch && !$taken} {
                 miss "$name is not dont_touch"
                 set protected 0
             }
             incr held $protected
 
             # ties and connections
+            if {$taken && $kind ne "flop"} {
+                continue
+            }
             if {$kind in $gate_kinds} {
                 foreach iterm [$inst getITerms] {
                     set pin [[$iterm getMTerm] getName]
@@ -302,14 +476,16 @@ foreach cluster $clusters {
                     miss "$name/L drives [net_name [$output getNet]], not spare_${cluster}_tie_low"
                 }
             } else {
-                incr tied_expected
                 set faults 0
                 set data [$inst findITerm D]
-                if {$tie ne "NULL" && [$data getNet] eq $tie} {
-                    incr tied
-                } else {
-                    miss "$name/D is on [net_name [$data getNet]], not the tie net"
-                    incr faults
+                if {!$taken} {
+                    incr tied_expected
+                    if {$tie ne "NULL" && [$data getNet] eq $tie} {
+                        incr tied
+                    } else {
+                        miss "$name/D is on [net_name [$data getNet]], not the tie net"
+                        incr faults
+                    }
                 }
                 set net [[$inst findITerm SE] getNet]
                 set source [expr {$net eq "NULL" ? {none {} 0} : [source_through $net]}]
@@ -351,8 +527,8 @@ foreach cluster $clusters {
     set members_count [llength $xs]
     set cx [expr {$members_count ? [tcl::mathop::+ {*}$xs] / $members_count : 0}]
     set cy [expr {$members_count ? [tcl::mathop::+ {*}$ys] / $members_count : 0}]
-    puts [format "%-7s %8s %8s  %s  %7s %7s %6s %7s" $cluster [um $cx] [um $cy] [join $counts] \
-        $tied/$tied_expected $open/$open_expected $flops_good/[llength $members($cluster,flop)] $held/$members_count]
+    puts [format "%-7s %8s %8s  %s  %7s %7s %6s %7s %5s" $cluster [um $cx] [um $cy] [join $counts] \
+        $tied/$tied_expected $open/$open_expected $flops_good/[llength $members($cluster,flop)] $held/$members_count $used]
 }
 
 # by kind
@@ -368,6 +544,15 @@ foreach kind $kinds {
         }
     }
     puts [format "%-6s %-20s %5d %6d %9s" $kind $plan_cell($kind) $plan_count($kind) $total $complete/[llength $clusters]]
+}
+
+if {$eco} {
+    puts ""
+    puts "spares used and marked: [llength $taken_spares]"
+    foreach entry $taken_spares {
+        lassign $entry name kind mark use
+        puts [format "%-24s %-6s %-16s %s" $name $kind $mark $use]
+    }
 }
 
 # Spares and cells go into buckets of 10 um by their centres. The reach of a
@@ -397,19 +582,28 @@ proc ring_of {column row ring} {
     return $keys
 }
 
-foreach kind $kinds {
-    set spare_grid($kind) {}
-}
-foreach cluster $clusters {
-    foreach kind $kinds {
-        foreach inst $members($cluster,$kind) {
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            dict lappend spare_grid($kind) [bucket_of $x $y] [list $x $y [$inst getName]]
-        }
+# spares of each kind by bucket
+proc fill_grid {grid_name spares} {
+    upvar $grid_name grid
+    foreach kind $::kinds {
+        set grid($kind) {}
+    }
+    foreach inst $spares {
+        set kind [lindex [split [$inst getName] _] end-1]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend grid($kind) [bucket_of $x $y] [list $x $y [$inst getName]]
     }
 }
+
+set spares {}
+foreach cluster $clusters {
+    foreach kind $kinds {
+        lappend spares {*}$members($cluster,$kind)
+    }
+}
+fill_grid spare_grid $spares
 
 # cells to measure
 set physical {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT
@@ -441,30 +635,29 @@ if {$measured == 0} {
     miss "no cell to measure"
 }
 
-puts [format "%-6s %9s %6s %7s  %-50s %s" kind reach_um limit beyond "farthest cell" "nearest spare"]
-foreach kind [expr {$measured ? $kinds : {}}] {
-    if {![dict size $spare_grid($kind)]} {
-        miss "reach $kind: no $kind spare at all"
-        continue
-    }
+# The reach of one kind's spares, given by bucket, from every measured cell,
+# as {worst farthest beyond}. Farthest is {cell x y nearest}, and beyond
+# lists every cell past the limit as {cell x y distance nearest}.
+proc reach_of {buckets} {
     set worst -1
-    set beyond 0
-    dict for {key cells} $cell_grid {
+    set farthest {}
+    set beyond {}
+    dict for {key cells} $::cell_grid {
         lassign $key column row
-        set x0 [expr {[$die xMin] + $column * $bucket}]
-        set y0 [expr {[$die yMin] + $row * $bucket}]
-        set x1 [expr {$x0 + $bucket}]
-        set y1 [expr {$y0 + $bucket}]
+        set x0 [expr {[$::die xMin] + $column * $::bucket}]
+        set y0 [expr {[$::die yMin] + $row * $::bucket}]
+        set x1 [expr {$x0 + $::bucket}]
+        set y1 [expr {$y0 + $::bucket}]
 
         # rings of buckets until no farther spare can be nearer than the
         # best bound on the whole bucket
         set found {}
         set bound inf
-        for {set ring 0} {$ring <= max($columns_count, $rows_count)} {incr ring} {
-            if {($ring - 1) * $bucket > $bound} break
+        for {set ring 0} {$ring <= max($::columns_count, $::rows_count)} {incr ring} {
+            if {($ring - 1) * $::bucket > $bound} break
             foreach near [ring_of $column $row $ring] {
-                if {![dict exists $spare_grid($kind) $near]} continue
-                foreach spare [dict get $spare_grid($kind) $near] {
+                if {![dict exists $buckets $near]} continue
+                foreach spare [dict get $buckets $near] {
                     lassign $spare sx sy
                     lappend found $spare
                     set far [expr {max(abs($sx - $x0), abs($sx - $x1)) + max(abs($sy - $y0), abs($sy - $y1))}]
@@ -483,7 +676,7 @@ foreach kind [expr {$measured ? $kinds : {}}] {
         }
 
         foreach cell $cells {
-            lassign $cell x y
+            lassign $cell x y name
             set best inf
             foreach spare $candidates {
                 lassign $spare sx sy
@@ -493,20 +686,60 @@ foreach kind [expr {$measured ? $kinds : {}}] {
                     set nearest [lindex $spare 2]
                 }
             }
-            if {$best > $reach_limit} {
-                incr beyond
+            if {$best > $::reach_limit} {
+                lappend beyond [list $name $x $y $best $nearest]
             }
             if {$best > $worst} {
                 set worst $best
-                set farthest [list [lindex $cell 2] $x $y $nearest]
+                set farthest [list $name $x $y $nearest]
             }
         }
     }
+    list $worst $farthest $beyond
+}
+
+set reach_format "%-6s %9s %6s %7s  %-50s %s"
+puts [format $reach_format kind reach_um limit beyond "farthest cell" "nearest spare"]
+foreach kind [expr {$measured ? $kinds : {}}] {
+    if {![dict size $spare_grid($kind)]} {
+        miss "reach $kind: no $kind spare at all"
+        continue
+    }
+    lassign [reach_of $spare_grid($kind)] worst farthest beyond
     lassign $farthest name x y nearest
-    puts [format "%-6s %9s %6s %7d  %-50s %s" $kind [um $worst] $env(REACH) $beyond \
-        "$name ([um $x], [um $y])" $nearest]
+    puts [format $reach_format $kind [um $worst] $env(REACH) [llength $beyond] "$name ([um $x], [um $y])" $nearest]
     if {$worst > $reach_limit} {
-        miss "reach $kind: $beyond cells farther than $env(REACH) um from the nearest $kind spare, the farthest $name at [um $worst] um from $nearest"
+        miss "reach $kind: [llength $beyond] cells farther than $env(REACH) um from the nearest $kind spare, the farthest $name at [um $worst] um from $nearest"
+    }
+}
+
+# The reach of the spares that the ECO left is reported for the next fix
+# and not judged: a used spare leaves a hole that no metal-only change can
+# fill.
+if {$eco && $measured} {
+    fill_grid left_grid $left_spares
+    puts ""
+    puts "reach of the [llength $left_spares] spares left after the ECO, not judged"
+    puts [format $reach_format kind reach_um limit beyond "farthest cell" "nearest spare"]
+    set beyond_lines {}
+    set beyond_cells {}
+    foreach kind $kinds {
+        if {![dict size $left_grid($kind)]} {
+            puts [format $reach_format $kind - $env(REACH) all "no $kind spare left" -]
+            continue
+        }
+        lassign [reach_of $left_grid($kind)] worst farthest beyond
+        lassign $farthest name x y nearest
+        puts [format $reach_format $kind [um $worst] $env(REACH) [llength $beyond] "$name ([um $x], [um $y])" $nearest]
+        foreach cell [lsort -real -decreasing -index 3 $beyond] {
+            lassign $cell name x y distance nearest
+            lappend beyond_lines "BEYOND $kind $name ([um $x], [um $y]) [um $distance] um from $nearest"
+            lappend beyond_cells $name
+        }
+    }
+    puts "cells beyond $env(REACH) um of a spare left: [llength [lsort -unique $beyond_cells]]"
+    if {[llength $beyond_lines]} {
+        puts [join $beyond_lines \n]
     }
 }
 
@@ -559,12 +792,6 @@ proc nearest_obstacle {x0 y0 x1 y1 contacts_name} {
     }
 }
 
-set spares {}
-foreach cluster $clusters {
-    foreach kind $kinds {
-        lappend spares {*}$members($cluster,$kind)
-    }
-}
 puts ""
 if {$level eq "tile"} {
     if {![info exists env(COLUMNS)] || $env(COLUMNS) eq ""} {
