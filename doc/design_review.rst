@@ -10,8 +10,10 @@ review, DR-13 and DR-14 from a second review, and DR-15 was found while the
 Interface chapter was written. DR-16 to DR-19 come from a review of the
 repeater plan's work order against the budgets, and DR-20 to DR-24 from a
 review of the crosstalk work order against the budgets and the mode changes,
-and DR-25 to DR-28 from a review of the spare-cell work order against the
-budgets and the mode changes.
+DR-25 to DR-28 from a review of the spare-cell work order against the
+budgets and the mode changes, and DR-29 and DR-30 from a review of the
+release 1.5 work order (the pass error flag) against the limits, the errors,
+the mode changes and the budgets.
 The bench runs named below pass on the RTL as committed with the benches.
 
 .. list-table::
@@ -351,6 +353,35 @@ The bench runs named below pass on the RTL as committed with the benches.
        run on the rehearsal's databases.
      - Rehearsal's frozen check and ``make rehearsal-checks`` (run records
        eco-rehearsal and release-1.4).
+   * - DR-29
+     - serious
+     - The engine bench reads the cases under tests/cases, and the
+       decode_errors case holds mislabelled QLOAD beats inside passes, so
+       its result file changes with the flag. A patched bench that read the
+       released file would fail on the fixed design, and one that rewrote it
+       would change the released tests.
+     - The patched bench reads the cases from the tree that holds it. make
+       copies the sources under the build folder, applies the patches, and
+       regenerates the cases there from the patched model. The ECO's design
+       description names that copy as the bench's data, and tests/cases stays
+       as released.
+     - Patched bench on the patched RTL (12 runs pass) and on release 1.4's
+       RTL (5 runs fail on the flag alone), sign-off of the ECO (run record
+       eco-pass-error).
+   * - DR-30
+     - serious
+     - The ECO stage destroyed the whole wire of every touched net and ran
+       the detailed router over the whole database, which also moved
+       neighbours and clock trunks, so any layer could change and a metal fix
+       could not name its masks.
+     - The stage routes the touched nets alone, in a scratch session in
+       which every other net is special wiring, and splices their wiring into
+       the patched database. The plan names the fix's layers (floorplan
+       chapter, section Spare cells), and the frozen table holds every other
+       metal and via layer.
+     - Frozen check of the ECO's sign-off with its held layers, and the
+       stage's list of nets rerouted beyond the patch (run record
+       eco-pass-error).
 
 The reviewers also recomputed and found sound the beat split, the block and
 pass lengths, the dot-product widths, the reuse of the score buffer, the

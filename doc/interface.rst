@@ -282,7 +282,10 @@ last beat of each pass.
      - [60]
      - row sum saturation flag
    * -
-     - [63:61]
+     - [61]
+     - pass error flag (section Pass error flag); 0 in release 1.4
+   * -
+     - [63:62]
      - 0
    * -
      - [127:64]
@@ -292,6 +295,56 @@ The head and query index are taken from the unload sequencer, which copies
 the head when the pass's banks are captured and holds it until the pass's last
 result beat has been read from the tiles. A pass's results therefore carry
 its own head whatever the sink does and however short the passes are.
+
+Pass error flag
+~~~~~~~~~~~~~~~
+
+From release 1.5, bit 61 of beat 16 is high on every tile of a pass when at
+least one `seq_error` pulse belongs to that pass, and it is equal on every
+tile's beat 16 of the pass. The tiles give 0 in that bit, and the unload
+sequencer sets it with the head. A release 1.4 part gives 0 on every pass.
+
+A pulse belongs to the pass whose result banks are captured next after the
+beat that gave it, and the pulse of the capturing beat counts in. The banks of
+a pass are captured at its last value beat, which is QLOAD beat 63 of the next
+pass of its series or TAIL beat 63 when it is the last pass. The first pass of
+a series captures nothing at the end of its own QLOAD section, because that
+section carries no value block. A reset drops the pulses whose pass is not yet
+captured, and clears the flag that the unload sequencer holds.
+
+.. list-table:: Pass of a `seq_error` pulse
+   :header-rows: 1
+
+   * - rejected or mislabelled beat
+     - flag that it sets
+   * - any beat rejected before the first CONFIG, or between series
+     - first pass of the next series
+   * - CONFIG rejected (L = 0, or B wrong) where no series is open
+     - first pass of the series that follows
+   * - beat rejected after a pass's last key beat, before the next CONFIG or
+       TAIL is taken (a rejected CONFIG and the QLOAD beats after it)
+     - that pass
+   * - mislabelled QLOAD beat of the first pass of a series
+     - that pass
+   * - mislabelled QLOAD beat of a later pass, beats 0 and 63 included
+     - the pass before it, whose last value block the beat carries
+   * - beat rejected in a pass's key section, up to its last key beat
+     - that pass
+   * - beat rejected inside a TAIL block
+     - last pass of the series
+   * - beat rejected after TAIL beat 63
+     - first pass of the next series
+
+Note that a mislabelled QLOAD beat of a later pass does not set the flag of
+the pass whose query it loads. A driver that must know whether a pass's own
+query section was clean reads the flag of the pass before it as well.
+Pulses after the last series of a stream wait for the first pass of the
+next series, however late it comes. Back-to-back passes with L = 1 each count
+the pulses up to their own capture.
+While `seq_enable` holds a series back, its beats wait in the input buffer
+and give no pulse, so pulses from before the hold go to the first pass of the
+held series. The flag of a pass is held from its capture until its last
+result beat has left the unload sequencer, in the same way as its head.
 
 `res_valid` may stay high while `res_ready` is low, and the beat then does not
 change. The output FIFO has 16 entries. Reads of the banks are issued only
@@ -327,7 +380,11 @@ Sequencer
      - out
      - one-cycle pulse per rejected or mislabelled beat (decode outcomes above),
        in the order of the beats, at most 12 cycles after the beat is
-       accepted
+       accepted; a beat that the decoder holds, or that waits behind a held
+       beat (section Stalls), gives its pulse only after the hold ends, up to
+       a pass's unload later (this exception was missing from release 1.4's
+       text; the engine bench checks the 12 cycles on beats that are not
+       held)
 
 The outputs are registered in the west strip and are low from the first
 cycle of a reset.
