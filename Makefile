@@ -17,7 +17,10 @@ include tools/equiv.mk
 -include checks/account.mk
 -include checks/spares.mk
 -include checks/crosstalk.mk
+-include eco/pass_error.mk
 -include eco/eco.mk
+-include eco/source.mk
+-include eco/checks.mk
 
 .PHONY: lint
 lint:
