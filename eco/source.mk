@@ -1,6 +1,7 @@
 # release 1.5's pass error flag, patched into a copy of the frozen sources
 ECO_SOURCE_DIR     ?= $(BUILD)/eco/source
-ECO_SOURCE_PATCHES  = eco/pass_error/rtl.patch eco/pass_error/model.patch eco/pass_error/bench.patch
+ECO_SOURCE_PATCHES  = eco/pass_error/rtl.patch eco/pass_error/model.patch eco/pass_error/bench.patch \
+                      eco/pass_error/reset_bench.patch
 ECO_DESIGN          = designs/sanderling_attn.eco.json
 ECO_BENCH_DIR      ?= $(BUILD)/eco/bench
 ECO_BENCH_SEED     ?= 1
