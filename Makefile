@@ -42,6 +42,8 @@ ci-parts: ci-bench ci-tests ci-mutants ci-flow ci-early ci-checks
 ci-bench:
 	signoff run signoff/attn_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/attn_tile.bench
 	signoff run signoff/sanderling_attn.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sanderling_attn.bench
+	$(MAKE) eco-source
+	signoff run signoff/sanderling_attn.eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sanderling_attn.eco.bench
 
 # the project's own runs: the engine at 12 and 14 tiles
 ci-tests: engine-tiles
@@ -106,12 +108,19 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/sanderling_attn.toml --out $(BUILD)/signoff/sanderling_attn $(SIGNOFF_FLAGS)
 
+# Two top sign-off runs take about 35 GB together, so the own checks start
+# once both have ended: the base levels' checks beside the ECO's and the tile
+# rehearsal's, two jobs each.
 signoff: handoff
-	$(MAKE) eco-tile eco-top
+	$(MAKE) eco-tile eco-top eco-synth
 	$(MAKE) -j2 signoff-tile signoff-rehearsal-tile
-	$(MAKE) -j2 signoff-top signoff-rehearsal-top
-	$(MAKE) -k -j2 signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
-	$(MAKE) -k rehearsal-checks
+	$(MAKE) -j2 signoff-top signoff-eco-top
+	@rm -f $(BUILD)/signoff-checks.status
+	{ $(MAKE) -k -j2 signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb \
+	    SCAN_TOP_NETLIST=$(TOP_DIR)/route.v > $(BUILD)/signoff-checks.log 2>&1; echo $$? > $(BUILD)/signoff-checks.status; } & \
+	$(MAKE) -k -j2 eco-checks rehearsal-checks; status=$$?; wait; \
+	cat $(BUILD)/signoff-checks.log; echo "base checks: status $$(cat $(BUILD)/signoff-checks.status)"; \
+	test $$status -eq 0 && test "$$(cat $(BUILD)/signoff-checks.status)" = 0
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
                 check-slvt flat-timing-routed check-views-timing check-ir-sum check-views

@@ -73,4 +73,4 @@ check-spares-eco-top: $(SPARES_ECO_TOP_DATABASE) $(SPARES_ECO_TOP_TABLE) $(SPARE
 	    REPEATERS=$(if $(filter 1,$(TOP_REPEATERS)),1,0) TABLE=$(SPARES_ECO_TOP_TABLE) USED=$(SPARES_ECO_TOP_USED))
 
 # one of the own checks on the ECO's databases
-rehearsal-checks: check-spares-eco-tile check-spares-eco-top
+rehearsal-checks: check-spares-eco-tile

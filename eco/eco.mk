@@ -12,8 +12,8 @@ ECO_TOP_PATCH  ?= eco/sanderling_attn.rehearsal.tcl
 ECO_TILE_LAYERS ?= M2-M4
 ECO_TOP_LAYERS  ?= M2-M4
 
-.PHONY: eco-tile eco-top signoff-rehearsal signoff-rehearsal-tile signoff-rehearsal-top \
-        rehearsal-checks rehearsal-scan rehearsal-columns rehearsal-flat-timing rehearsal-ir
+.PHONY: eco-tile eco-top signoff-rehearsal-tile signoff-rehearsal-top \
+        rehearsal-checks rehearsal-scan rehearsal-columns rehearsal-ir
 
 eco_scripts = eco/metal_eco.tcl eco/eco_common.tcl eco/held_nets.py eco/held_route.tcl eco/metal_eco_final.tcl
 eco_tech_lef = $(firstword $(KIT_LEFS))
@@ -98,11 +98,9 @@ $(ECO_TOP_DIR)/sanderling_attn.gds: $(ECO_TOP_DIR)/gds.key
 
 # Sign-off of each rehearsal, one whole run at a time. Each has its own out
 # folder: the top's levels check reads the tile's run under build/signoff.
+# The top's rehearsal runs only with its patch given on the command line,
+# since release 1.5's top ECO is the pass error flag.
 REHEARSAL_OUT = $(BUILD)/signoff-rehearsal
-
-signoff-rehearsal:
-	$(MAKE) signoff-rehearsal-tile
-	$(MAKE) signoff-rehearsal-top
 
 signoff-rehearsal-tile: eco-tile
 	$(SIGNOFF) run signoff/attn_tile.rehearsal.toml --out $(REHEARSAL_OUT)/attn_tile
@@ -110,27 +108,21 @@ signoff-rehearsal-tile: eco-tile
 signoff-rehearsal-top: eco-top
 	$(SIGNOFF) run signoff/sanderling_attn.rehearsal.toml --out $(REHEARSAL_OUT)/sanderling_attn
 
-# the project's own checks on the rehearsal's databases, in a checks folder
-# of their own
+# The project's own checks on the tile rehearsal's database, in a checks
+# folder of their own. The macro that ships is the base tile in the top of
+# release 1.5, whose own checks are in eco/checks.mk.
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
-rehearsal-checks: rehearsal-scan rehearsal-columns rehearsal-flat-timing rehearsal-ir
+rehearsal-checks: rehearsal-scan rehearsal-columns rehearsal-ir
 
-rehearsal-scan: eco-tile eco-top
+rehearsal-scan: eco-tile
 	$(MAKE) scan-shift-tile CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_TILE_NETLIST=$(ECO_TILE_DIR)/attn_tile.v
-	$(MAKE) scan-shift-top CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_TILE_NETLIST=$(ECO_TILE_DIR)/attn_tile.v \
-	    SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/sanderling_attn.v
 
 rehearsal-columns: $(ECO_TILE_DIR)/columns.rpt
 	tail -1 $<
 	grep -q '^# [0-9]* scripted flops, farthest .* 0 over 1.0 um$$' $<
 
-rehearsal-flat-timing: eco-tile eco-top
-	$(MAKE) flat-timing CHECKS_TILE_STAGE=final FLAT_CLOCK_TREE=1 CHECKS_DIR=$(ECO_CHECKS_DIR)/routed \
-	    FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/sanderling_attn.v FLAT_TILE_NETLIST=$(ECO_TILE_DIR)/attn_tile.v \
-	    FLAT_TOP_SPEF_ss=$(ECO_TOP_DIR)/sanderling_attn.spef FLAT_TOP_SPEF_ff=$(ECO_TOP_DIR)/sanderling_attn.spef \
-	    FLAT_TILE_SPEF_ss=$(ECO_TILE_DIR)/attn_tile_ss.spef FLAT_TILE_SPEF_ff=$(ECO_TILE_DIR)/attn_tile_ff.spef
-
+# the rehearsal tile's drop beside the top that ships
 rehearsal-ir:
 	$(MAKE) check-ir-sum IR_TILE_REPORT=$(REHEARSAL_OUT)/attn_tile/report.json \
-	    IR_TOP_REPORT=$(REHEARSAL_OUT)/sanderling_attn/report.json
+	    IR_TOP_REPORT=$(ECO_OUT)/sanderling_attn/report.json
