@@ -719,6 +719,50 @@ regions, which a cluster may straddle. The spares are connected to the
 supply grid with the other cells, and count in the drop analysis and in
 the power figures.
 
+Metal fixes
+~~~~~~~~~~~
+
+A fix rewires spares and the nets that it taps, and nothing else. The ECO
+stage routes the touched nets alone, with every other net held as it stands,
+so the masks that a fix changes are the layers on which the touched nets run,
+their old wires included, and the vias between them. A touched net loses its
+whole wire and is routed again, and its pins are reached through M1 and V1
+as in the base layout.
+
+The layers of a fix follow from the lengths of its nets and the routing near
+its clusters. Nets between the cells of one cluster, or between two
+neighbouring clusters 13 to 15 um apart, fit on M2 to M4. A net from the
+decoder's clusters to the unload sequencer's runs 50 to 70 um north to
+south, over the centre, where M3 carries the pin access of the centre's
+dense logic, and M5 is the next vertical layer. The old wires of the tapped
+decoder nets also reach M5. The pass error flag of release 1.5 is therefore
+routed on M2 to M5, and it changes M1, V1, M2, V2, M3, V3, M4, V4 and M5 of
+the top. V5 and every layer above it, M6 to M9 with their vias, are held,
+and the ECO's frozen table holds them. The tile's rehearsal is routed on M2
+to M4, and holds V4 and above.
+
+.. list-table:: Masks of the release 1.5 fix (top)
+   :header-rows: 1
+
+   * - layers
+     - state
+     - nets with shapes changed
+   * - M1, V1, M2
+     - changed
+     - 33, every touched net
+   * - V2, M3
+     - changed
+     - 32
+   * - V3, M4
+     - changed
+     - 31
+   * - V4, M5
+     - changed
+     - 24
+   * - V5 to M9, V9, Pad
+     - held
+     - 0
+
 Names and hand-off
 ~~~~~~~~~~~~~~~~~~
 

@@ -19,10 +19,10 @@ attn_tile-rehearsal,exceptions,2
 attn_tile-rehearsal,hold_slack_ns,0.011556
 attn_tile-rehearsal,period_ns,0.9375
 attn_tile-rehearsal,power_mw,10.6565
-attn_tile-rehearsal,setup_slack_ns,0.015528
+attn_tile-rehearsal,setup_slack_ns,0.018217
 attn_tile-rehearsal,synth_cells,23974
 attn_tile-rehearsal,timed_endpoints,32172
-attn_tile-rehearsal,wire_length_um,211914
+attn_tile-rehearsal,wire_length_um,211917
 sanderling_attn,bench_cycles,49711
 sanderling_attn,bench_pass_cycles,16449
 sanderling_attn,cell_area_um2,4549.69
@@ -37,6 +37,20 @@ sanderling_attn,setup_slack_ns,0.078908
 sanderling_attn,synth_cells,14390
 sanderling_attn,timed_endpoints,36828
 sanderling_attn,wire_length_um,1.10219e+06
+sanderling_attn-pass-error,bench_cycles,49711
+sanderling_attn-pass-error,bench_pass_cycles,16449
+sanderling_attn-pass-error,cell_area_um2,4549.69
+sanderling_attn-pass-error,core_area_um2,141615
+sanderling_attn-pass-error,die_area_um2,156079
+sanderling_attn-pass-error,excepted_endpoints,0
+sanderling_attn-pass-error,exceptions,2
+sanderling_attn-pass-error,hold_slack_ns,0.010329
+sanderling_attn-pass-error,period_ns,0.9375
+sanderling_attn-pass-error,power_mw,263.277
+sanderling_attn-pass-error,setup_slack_ns,0.078397
+sanderling_attn-pass-error,synth_cells,14484
+sanderling_attn-pass-error,timed_endpoints,36834
+sanderling_attn-pass-error,wire_length_um,1.10256e+06
 sanderling_attn-rehearsal,bench_cycles,49711
 sanderling_attn-rehearsal,bench_pass_cycles,16449
 sanderling_attn-rehearsal,cell_area_um2,4549.69
