@@ -108,19 +108,29 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/sanderling_attn.toml --out $(BUILD)/signoff/sanderling_attn $(SIGNOFF_FLAGS)
 
+# Release 1.5's hand-off: the base tile's views and release 1.4's files,
+# with the top's replaced by the ECO'd top's and its spare table marked
+HANDOFF_ECO ?= $(BUILD)/handoff-eco
+
+handoff-eco: eco-views-top $(ECO_TOP_DIR)/sanderling_attn_spares.tsv
+	test -d $(HANDOFF) || { echo "make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)
+	cp $(HANDOFF)/* $(HANDOFF_ECO)/
+	cp $(ECO_TOP_DIR)/sanderling_attn.gds $(ECO_TOP_DIR)/sanderling_attn.v $(ECO_TOP_DIR)/sanderling_attn.spef \
+	    $(ECO_TOP_DIR)/sanderling_attn_spares.tsv $(HANDOFF_ECO)/
+	cp $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn.lef $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn_ss.lib \
+	    $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn_tt.lib $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn_ff.lib $(HANDOFF_ECO)/
+	ls -l $(HANDOFF_ECO)
+
 # Two top sign-off runs take about 35 GB together, so the own checks start
-# once both have ended: the base levels' checks beside the ECO's and the tile
-# rehearsal's, two jobs each.
+# once both have ended, the base levels' beside the ECO's and the tile
+# rehearsal's, in one make so that each shared input is looked at once.
 signoff: handoff
-	$(MAKE) eco-tile eco-top eco-synth
+	$(MAKE) eco-tile eco-top eco-synth $(ECO_TILE_DIR)/attn_tile_spares.tsv $(ECO_TOP_DIR)/sanderling_attn_spares.tsv
 	$(MAKE) -j2 signoff-tile signoff-rehearsal-tile
 	$(MAKE) -j2 signoff-top signoff-eco-top
-	@rm -f $(BUILD)/signoff-checks.status
-	{ $(MAKE) -k -j2 signoff-checks CHECKS_TILE_STAGE=final SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb \
-	    SCAN_TOP_NETLIST=$(TOP_DIR)/route.v > $(BUILD)/signoff-checks.log 2>&1; echo $$? > $(BUILD)/signoff-checks.status; } & \
-	$(MAKE) -k -j2 eco-checks rehearsal-checks; status=$$?; wait; \
-	cat $(BUILD)/signoff-checks.log; echo "base checks: status $$(cat $(BUILD)/signoff-checks.status)"; \
-	test $$status -eq 0 && test "$$(cat $(BUILD)/signoff-checks.status)" = 0
+	$(MAKE) -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco CHECKS_TILE_STAGE=final \
+	    SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
 
 signoff-checks: check-tile-floorplan check-tile-constraints check-top-floorplan scan-tile scan-shift-top reset-tile reset-top \
                 check-slvt flat-timing-routed check-views-timing check-ir-sum check-views

@@ -115,8 +115,9 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 rehearsal-checks: rehearsal-scan rehearsal-columns rehearsal-ir
 
+# the layouts are taken as old files, as the ECO's checks take them
 rehearsal-scan: eco-tile
-	$(MAKE) scan-shift-tile CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_TILE_NETLIST=$(ECO_TILE_DIR)/attn_tile.v
+	$(eco_make) scan-shift-tile CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_TILE_NETLIST=$(ECO_TILE_DIR)/attn_tile.v
 
 rehearsal-columns: $(ECO_TILE_DIR)/columns.rpt
 	tail -1 $<
