@@ -400,6 +400,18 @@ pass's last result beat has been accepted, so counting the pulses gives the
 finished passes. The Interface chapter, sections "Decode", "Stalls",
 "Sequencer" and "Result link", gives the cases and latencies.
 
+From release 1.5, beat 16 of every tile carries the pass error flag in bit
+61 (0 in release 1.4). It is high when at least one `seq_error` pulse
+belongs to the pass, so the vector unit's driver can drop or repeat a pass
+from a stream in which the decoder rejected or relabelled beats without
+matching `seq_error` pulses to passes itself. A pulse belongs to the pass
+whose banks are captured next after its beat, so a mislabelled QLOAD beat of
+a later pass flags the pass before it. A driver that must know whether a
+pass's own query section was clean also reads the flag of the pass before
+(Interface chapter, section Pass error flag). A `seq_error` pulse of a beat
+that waits behind a held beat comes only after the hold ends, up to a pass's
+unload after the beat was accepted.
+
 Power
 -----
 
@@ -604,28 +616,52 @@ until used, and the spare flops the clock power of their leaves.
    * - spare table
      - attn_tile_spares.tsv, sanderling_attn_spares.tsv
      - every spare of the level: name, kind, cell, site (x and y in um of
-       its lower left corner), cluster and tie nets
+       its lower left corner), cluster, tie nets, and the ECO that used it
+       (`-` for an unused spare)
 
 A metal-only fix is an ECO on the database that each level's sign-off
 judges, which ``make`` rebuilds from the frozen commit: the tile after its
 ECO and final stages (final/attn_tile.odb), the top after its ECO
 (route.odb). The fix is a patch under eco/, a list of connections that takes
 spare pins off their tie and joins them and moved loads to the nets that it
-names. ``make eco-tile`` and ``make eco-top`` apply it to a copy, remove
-the wires of exactly the nets that it touches, route them again
-incrementally, and write the level's DEF, netlist, parasitics, GDS, timing
-summary and a report of the spares used and of every net whose wires
-changed, with the reason for each net beyond the patch. No cell is added,
-moved or removed. Each level's rehearsal configuration in signoff/ then runs
-the whole sign-off with the same locked limits and a frozen table whose
-start is the database of the base sign-off. It keeps the base layers, the
-placement, the pins and pin order, the outline and the ports, and its
-goals allow no cell added, removed or moved and ask at least as many nets
-rerouted as the patch touches. A rehearsal also keeps `logic`, since it
-changes no function. A real fix drops `logic` and gives sign-off the
-resynthesized RTL's netlist, against which the equivalence check then
-compares the layout. ``make rehearsal-checks`` runs the project's own scan
-flush, lane-column report, flat timing and drop sums on the fixed layout.
+names. ``make eco-tile`` and ``make eco-top`` apply it to a copy, route
+exactly the nets that it touches on the layers that the fix names, with
+every other net held as it stands, and write the level's DEF, netlist,
+parasitics, GDS, timing summary, a report of the spares used and of every
+net whose wires changed, and a report of the nets changed on each metal and
+via layer. No cell is added, moved or removed, and no other net changes. A
+spare flop can be taken: its data input leaves the tie and its output gains
+loads, while its clock, scan input, scan enable and place on its chain stay.
+The fix's own sign-off configuration runs the whole sign-off with the same
+locked limits and a frozen table whose start is the database of the base
+sign-off, keeping the base layers, the placement, the clock tree, the pins
+and pin order, the outline, the ports and every layer that the fix does not
+name. A fix of function gives sign-off the resynthesized netlist of the
+patched RTL, against which the equivalence check compares the layout.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's base layers with one fix in metal at the top,
+the pass error flag (Interface chapter, section Pass error flag). Bit 61 of
+result beat 16 of every tile is high on every tile of a pass when at least
+one `seq_error` pulse belongs to that pass. Release 1.4 gives 0 there. The
+tile and every port are unchanged.
+
+The fix uses 21 spares of the top's clusters c11r3 and c10r3 (beside the
+decoder) and c10r1 and c10r0 (beside the unload sequencer): three spare
+flops hold the flag's registers, and 18 gates its logic. It changes the
+masks M1, V1, M2, V2, M3, V3, M4, V4 and M5 of the top, and holds V5 and
+every layer above. The tile's masks are those of release 1.4. The spare
+table of the ECO'd top, sanderling_attn_spares.tsv in build/handoff-eco/
+(``make handoff-eco``), marks the used spares in its column `used`; every
+other spare stays as in release 1.4 (run record eco-pass-error).
+
+No register or port tells a release 1.4 part from a release 1.5 part. The
+NPU can tell them by their behaviour: it offers a beat that is rejected
+(a TAIL with no series open) ahead of a series of one pass. A release 1.5
+part sets bit 61 on beat 16 of every tile of that pass, and a release 1.4
+part gives 0. The probe costs one pass and one `seq_error` pulse.
 
 Status
 ------

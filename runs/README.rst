@@ -398,6 +398,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 5,020.1, top 4,549.7
+   * - :doc:`eco-pass-error`
+     - top, ``eco-top signoff-eco-top`` on the working build, the tile's rehearsal by ``signoff-rehearsal-tile``
+     - 891e601
+     - metal-only ECO of function, 21 spares, 33 nets rerouted and 0 beyond; SIGNOFF PASS on every check but record, which then got its row
+     - top +78.4 (tile rehearsal +18.2)
+     - 0
+     - top +10.3 (tile rehearsal +11.6)
+     - -
+     - 0
+     - top 4,549.7
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
