@@ -1,6 +1,5 @@
-# the project's own checks on release 1.5's functional ECO of the top, in a
-# checks folder of their own; the tile is the base's
-ECO_SOURCE          ?= $(BUILD)/eco/source
+# patched sources, the ECO's sign-off run and the checks' own folder
+ECO_SOURCE_DIR      ?= $(BUILD)/eco/source
 ECO_OUT             ?= $(BUILD)/signoff-eco
 ECO_FUNCTION_CHECKS ?= $(ECO_DIR)/checks-function
 
@@ -12,8 +11,10 @@ ECO_FLAG_PINS  ?= u_centre.u_unload.merged[61]$$_DFF_P_/D
 .PHONY: eco-checks eco-cells eco-scan eco-reset eco-reset-top eco-reset-top-netlist eco-parasitics \
         eco-flat-timing eco-views-top eco-views eco-views-timing eco-ir eco-slvt eco-columns eco-power eco-crosstalk
 
-eco-checks: eco-scan eco-reset eco-flat-timing eco-views-timing eco-views eco-ir eco-slvt eco-columns eco-power \
-            eco-crosstalk check-spares-eco-top
+# the timer sessions of about 8 GB first, so that the short checks fill the
+# slots beside them
+eco-checks: eco-flat-timing eco-views-timing eco-power eco-scan eco-reset eco-views eco-crosstalk eco-slvt eco-ir \
+            eco-columns check-spares-eco-top
 
 # The checks read the layouts and never make them. Each sub-make takes them
 # as old files (-o), so that no check can start the ECO stage or a level's
@@ -40,9 +41,9 @@ eco-scan: eco-cells
 # name that the design lacks stops elaboration. Every run must say that it
 # probed them.
 eco_reset_dir    = $(ECO_FUNCTION_CHECKS)/reset
-eco_reset_bench  = $(ECO_SOURCE)/tb/reset_top_tb.sv
-eco_rtl          = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL)) $(ECO_SOURCE)/tb/cells/ICGx1_ASAP7_75t_R.v
-eco_top_only_rtl = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_ONLY_RTL))
+eco_reset_bench  = $(ECO_SOURCE_DIR)/tb/reset_top_tb.sv
+eco_rtl          = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(TOP_RTL)) $(ECO_SOURCE_DIR)/tb/cells/ICGx1_ASAP7_75t_R.v
+eco_top_only_rtl = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(TOP_ONLY_RTL))
 eco_tile_netlist = $(TILE_DIR)/final/attn_tile.v
 
 # $(call eco_reset_run,NAME,PROBE,FILES,PLUSARGS)
@@ -216,8 +217,8 @@ eco-columns:
 eco-power:
 	$(eco_make) power-workload POWER_DIR=$(ECO_FUNCTION_CHECKS)/power \
 	    POWER_TOP_NETLIST=$(ECO_TOP_DIR)/sanderling_attn.v POWER_TOP_SPEF=$(ECO_TOP_DIR)/sanderling_attn.spef \
-	    ENGINE_SOURCES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.v)) $(addprefix $(ECO_SOURCE)/tb/,cells/ICGx1_ASAP7_75t_R.v attn_ref_pkg.sv engine_tb.sv)" \
-	    power_bench="$(addprefix $(ECO_SOURCE)/tb/,attn_ref_pkg.sv engine_tb.sv)"
+	    ENGINE_SOURCES="$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.v)) $(addprefix $(ECO_SOURCE_DIR)/tb/,cells/ICGx1_ASAP7_75t_R.v attn_ref_pkg.sv engine_tb.sv)" \
+	    power_bench="$(addprefix $(ECO_SOURCE_DIR)/tb/,attn_ref_pkg.sv engine_tb.sv)"
 
 # The router's estimate of crosstalk in both modes. The ECO moves no cell, so
 # the base's list of planned repeaters holds.
