@@ -763,6 +763,10 @@ to M4, and holds V4 and above.
      - held
      - 0
 
+The counts are those of the ECO stage's layer report in the release run of
+commit 865807c, byte for byte those of the working build (run records
+eco-pass-error and release-1.5).
+
 Names and hand-off
 ~~~~~~~~~~~~~~~~~~
 

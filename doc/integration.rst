@@ -654,8 +654,12 @@ flops hold the flag's registers, and 18 gates its logic. It changes the
 masks M1, V1, M2, V2, M3, V3, M4, V4 and M5 of the top, and holds V5 and
 every layer above. The tile's masks are those of release 1.4. The spare
 table of the ECO'd top, sanderling_attn_spares.tsv in build/handoff-eco/
-(``make handoff-eco``), marks the used spares in its column `used`; every
-other spare stays as in release 1.4 (run record eco-pass-error).
+(``make handoff-eco``), marks the 21 used spares in its column `used` with
+the name of the patch (`sanderling_attn`); every other spare stays as in
+release 1.4 (run record eco-pass-error). The spares left no longer reach
+497 cells of the centre's north rows within 24 um (up to 32.4 um to a NOR2),
+since the fix took both NOR2 of clusters c10r3 and c11r3 and both NAND2,
+the AOI21 and both flops of c11r3.
 
 No register or port tells a release 1.4 part from a release 1.5 part. The
 NPU can tell them by their behaviour: it offers a beat that is rejected
@@ -679,10 +683,16 @@ Status
      - SIGNOFF PASS with ``--release`` in the release run, 30 checks pass
        with the lock and the record compared
      - release-1.4
-   * - metal-only rehearsal of both levels
-     - SIGNOFF PASS at both levels with the frozen check: no cell added,
-       removed or moved, 7 and 4 nets rerouted
-     - release-1.4, eco-rehearsal
+   * - `sanderling_attn` with the pass error flag (release 1.5)
+     - SIGNOFF PASS with ``--release``, 32 checks, with the frozen check: 0
+       changes of base layers, placement, clock tree, pins, outline, ports
+       and V5 to Pad, no cell added, removed, resized or moved, 33 nets
+       rerouted; setup +78.4 ps at SS, hold +10.3 ps at FF
+     - release-1.5, eco-pass-error
+   * - metal-only rehearsal of the tile
+     - SIGNOFF PASS with the frozen check (V4 and above held): no cell
+       added, removed or moved, 4 nets rerouted
+     - release-1.5, eco-rehearsal
    * - spare cells of both levels
      - every kind within 24 um of every cell (worst 20.5 um in the tile,
        21.1 um in the top), ties, holds and clearance as planned
@@ -716,7 +726,9 @@ Status
    * - crosstalk
      - not analyzed by sign-off. The router's estimate, which is not a
        sign-off figure, misses setup on the top in `func` and meets the rest
-       (table below). On release 1.3's layout the longest run of one bus net
+       (table below). On the ECO'd top of release 1.5 it gives -116.4 ps on
+       41 endpoints, the worst on the flag's new path (run record
+       release-1.5). On release 1.3's layout the longest run of one bus net
        beside another net was 89.1 um on M6, and 51.7% of the bus wire had a
        neighbour one track away (not measured again). The pending item
        ``crosstalk`` stands for it

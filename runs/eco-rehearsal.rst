@@ -197,3 +197,16 @@ On the working build, the own checks ran before the top's final layout, and
 the drop sums waited for the top's whole rehearsal. ``make signoff`` runs
 them all on the final databases, which record release-1.4 reports. Only the
 tile's stage was tried on bad patches.
+
+Held route (release 1.5)
+------------------------
+
+Since release 1.5 the stage routes the touched nets alone, in a scratch
+session in which every other net is special wiring (design review DR-30).
+The tile's rehearsal then changes its four touched nets and no other: M1 to
+M3 and V1, V2 for all four, V3 and M4 for three, V4 and above for none. Its
+sign-off (release run of commit 865807c) passed with the frozen table
+holding V4 to Pad, 4 nets rerouted where the whole-database route had moved
+three neighbours as well. The top's rehearsal runs outside ``make signoff``
+since the top's ECO became the pass error flag (run records eco-pass-error
+and release-1.5).
