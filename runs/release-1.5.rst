@@ -109,7 +109,9 @@ but for 692.8 ps (692.5 ps).
 
 Continuous integration passed from a clean clone of commit 865807c with an
 empty HOME (13 minutes 15 seconds), the ECO's lock, design and patched bench
-items among its runs.
+items among its runs, and from a clean clone of commit e3304d4, which adds
+the records and renames a variable of the ECO's checks (8 minutes 51
+seconds).
 
 Not run, and weaknesses
 -----------------------
