@@ -151,8 +151,24 @@ reset).
      - pass
 
 The 0.5 ps lost on the worst setup path lies on a path that the patch does
-not touch. The cause was not traced further; the new wires run beside nets
-of the centre and change their extracted coupling.
+not touch. Its cause was traced in sign-off's own path reports of the
+release run of commit 865807c (timing, func mode, SS, setup report of the
+top and of the ECO'd top), read side by side: every stage of the data path
+from `res_ready` to the clock gate of FIFO entry 1 has the same delay in
+both, and so has the capture clock (1.4671 ns at the gate's clock pin). Only
+the launch reference moved. The top's port delays are taken against the
+register that sits nearest the mean clock arrival at every corner (the
+constraints' `at_mean_arrival`, from sign-off's clock-arrival procedures),
+and that register changed: `u_centre.u_east_source.bc_scale[0]` with a clock
+arrival of 0.6725 ns at SS on the top, `u_centre.u_value_delay.data_stage[9][15]`
+with 0.6730 ns on the ECO'd top. The clock wires are held, but the extracted
+load of the clock nets changed by a few attofarads where new wires run
+beside them (the root net `clkbuf_0_clk` 30.4917 against 30.4954 fF,
+`clkbuf_7_5__f_clk` 8.8373 against 8.8407 fF), which moves the mean arrival
+by a fraction of a picosecond and hands the choice to a register 0.5 ps
+later at SS. The input delay of `res_ready` (420 ps from that reference)
+starts 0.5 ps later with it, and so does every input port's budget; no
+path of the design became slower.
 
 Flat timing of the new paths (make eco-flat-timing, base tile's netlist and
 SPEF), worst through each flag register, at SS setup and FF hold in the
