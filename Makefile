@@ -21,6 +21,7 @@ include tools/equiv.mk
 -include eco/eco.mk
 -include eco/source.mk
 -include eco/checks.mk
+-include eco/reset_reach.mk
 
 .PHONY: lint
 lint:
