@@ -142,3 +142,58 @@ runs were added, 19 resets passed every check and run, and 16 still do:
 
 They stay in the design, because the Interface chapter loses everything in
 flight at a reset, but no test at the ports can show their need.
+
+Release 1.5: the pass error flag's resets
+-----------------------------------------
+
+``make eco-reset-reach`` (eco/reset_reach.mk) removes each of the three
+synchronous resets that the pass error flag's RTL patch adds, alone, in a
+copy of the patched RTL under build/eco/reset-reach, and judges the copy by
+the top's four-state reset runs of the patched reset bench (64 idle cycles,
+and the pass offered at once) without and with the flag's registers probed
+by name, by the patched engine bench's twelve runs, and by its reset run
+from three random start states. It ran on the working build at commit
+5865100 (2 minutes 56 seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (line of the patched RTL)
+     - four-state, top
+     - four-state, flag probed
+     - engine bench, twelve runs
+     - random start, three seeds
+   * - `error_seen` (top_decode.v, 210)
+     - fail
+     - fail
+     - fail (`+test=reset`)
+     - fail (all three)
+   * - `closing_error` (top_decode.v, 219)
+     - pass
+     - fail
+     - pass
+     - pass
+   * - `head_error` (top_unload.v, 118)
+     - pass
+     - fail
+     - pass
+     - pass
+
+Without its reset, `error_seen` keeps an error that came before a reset in
+mid-pass, and the engine bench's reset run saw the flag set on pass 46, the
+first after that reset; in the four-state run `res_data` was unknown in
+valid beats from cycle 499, the flag's bit. `closing_error` and `head_error`
+show at no port, in the same way as 16 resets of release 1.4's RTL: each is
+written before it is read after any reset. `closing_error` is loaded at the
+capture of the pass that ends next, its last value beat, and is read only by
+that pass's end event, which reaches the unload through the value delay
+later; the value delay's stages and the unload's tags are reset, so no end
+event of a pass from before the reset can read it. `head_error` is loaded by
+the end event and read at beat 16 of the same pass's results. Only the flag
+probe of the four-state runs, which judges the register itself, catches
+them; a mutant that removes either reset would survive the benches.
+
+The target stops, and was seen to stop, on a register whose reset test is
+not found exactly once (a register name that the patched RTL lacks) and on a
+run that ends without its bench's verdict line (the simulator replaced by a
+command that prints nothing).

@@ -117,9 +117,12 @@ Not run, and weaknesses
 -----------------------
 
 - The reset-reach check (make with RESET_REMOVE) did not run on the three
-  new resets of the patched RTL, and a mutant that removes the reset of
-  `closing_error` or `head_error` would survive the bench, because both are
-  written before they are read; the four-state reset run probes them.
+  new resets of the patched RTL in the release run. It ran after it as
+  ``make eco-reset-reach`` on the working build (run record checks-reset,
+  section Release 1.5): the reset of `error_seen` is caught by the benches,
+  and a mutant that removes the reset of `closing_error` or `head_error`
+  survives them, because both are written before they are read; only the
+  four-state reset run's flag probe catches them.
 - The ECO's checks were changed after commit 865807c in names and in the
   order of their targets alone (commit after this record).
 - A single placement draw of each base level, as in release 1.4.
