@@ -642,8 +642,9 @@ patched RTL, against which the equivalence check compares the layout.
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4's base layers with one fix in metal at the top,
-the pass error flag (Interface chapter, section Pass error flag). Bit 61 of
+Release 1.5 (commit ba96707, run record release-1.5) is release 1.4's base
+layers with one fix in metal at the top, the pass error flag (Interface
+chapter, section Pass error flag). Bit 61 of
 result beat 16 of every tile is high on every tile of a pass when at least
 one `seq_error` pulse belongs to that pass. Release 1.4 gives 0 there. The
 tile and every port are unchanged.

@@ -1,6 +1,70 @@
 Release 1.5
 ===========
 
+One-command release run (commit ba96707)
+----------------------------------------
+
+Commit ba96707 holds the same design files, patches, scripts and
+configurations as commit 865807c, plus the records of the run below and one
+renamed variable of the ECO's checks. It was cloned into an empty folder
+beside the locked limits, with build/ a link to an empty folder under
+/var/cache (``signoff lock``: LOCK PASS), and ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` ran in it from 06:56:55 to 08:40:13 on 2026-12-25
+and ended with **status 0** after 1 hour 43 minutes 18 seconds, in one
+command. No other sign-off or layout run shared the machine; for four
+minutes, while the tile's two sign-off runs ran, ``make eco-reset-reach``
+(simulator runs, run record checks-reset) did (see the mutants below).
+
+Its steps and their end times: both levels rebuilt from the RTL and the
+hand-off written (07:01); the tile's rehearsal, the top's ECO and the
+patched sources' synthesis (07:05); the tile and its rehearsal side by side
+(07:18)::
+
+   SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS attn_tile-rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+the top and the ECO'd top side by side (08:02)::
+
+   SIGNOFF PASS sanderling_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sanderling_attn-pass-error: 32 passed; not applicable: antenna, rebuilt
+
+and ``make -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco``
+(08:40), every target passing. The memory in use on the machine, sampled
+every 20 seconds from 07:31 (as the two top runs started) to the end, was at
+most 27.0 GB of 47 GB, at 07:32.
+
+Against the run of commit 865807c below, read file by file:
+
+- the DEFs of the routed tile, the routed top, the tile's rehearsal and the
+  ECO'd top, every intermediate DEF of both ECO stages, the netlists of the
+  routed levels and of the ECO'd top, and the ECO's reference netlist are the
+  same files, byte for byte (sha256);
+- the tile's GDS is the same file; the top's and the ECO'd top's GDS differ
+  only in the date fields of the library and structure headers
+  (``python3 checks/gds_same.py``: 1,494 bytes differ, 0 outside them);
+- the 72 reports and tables of the own checks and the ECO stages (flat
+  timing, views, budgets, drop, SLVT, power, crosstalk estimate, spares,
+  scan, reset, lane columns) are the same files but for the run times in the
+  two ECO stages' reports, and the 63 logs of the own checks differ only in
+  the tools' lines of run time and memory, so each figure of the section Own
+  checks below stands for this run too;
+- sign-off's figures are the same in all four runs but for the simulator's
+  run time and one: the tile's mutants caught **27 of 30 (90%, at least
+  85)** against 28 of 30. Mutant 22 (`~total[33]` stuck at 1 in the row
+  sum's saturating add) was proved equivalent in 3.7 seconds in the run of
+  865807c and in release 1.4's; in this run its proof stopped at sign-off's
+  CPU limit of 20 seconds (07:16, while the simulator runs of ``make
+  eco-reset-reach`` shared the machine), so it counts as a survivor. It
+  lies in the row sum's saturation, which no legal stream reaches (pending
+  item mutant-row-sum-flag).
+
+Release 1.5 is declared at commit ba96707 on this run. Continuous
+integration from a clean clone of the commit that records it is in the
+section below.
+
+Run of commit 865807c
+---------------------
+
 The release run checked out commit 865807c into an empty folder beside the
 locked limits, with an empty build folder, and ran ``make signoff THREADS=4
 SIGNOFF_FLAGS=--release``. It rebuilt both levels from the RTL, wrote the
@@ -24,7 +88,7 @@ patch of connections that the metal-only ECO stage applies to the routed top
 with every other net held, and can take spare flops.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -56,7 +120,7 @@ the own checks as
 beside ``make -k -j3 eco-checks rehearsal-checks handoff-eco``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every target passed on the release run's databases. ``make -k -j1
 signoff-checks`` (1 hour 15 minutes, beside the ECO's sign-off and then its
@@ -126,3 +190,10 @@ Not run, and weaknesses
 - The ECO's checks were changed after commit 865807c in names and in the
   order of their targets alone (commit after this record).
 - A single placement draw of each base level, as in release 1.4.
+- In the one-command run one equivalence proof of the tile's mutants
+  stopped at sign-off's CPU limit while the simulator runs of ``make
+  eco-reset-reach`` shared the machine, so the run counts 27 of 30 mutants
+  caught where an unshared run proved the 28th equivalent. The mutant
+  figure of a release run depends on what else runs beside it.
+- The memory of the one-command run was sampled from 07:31, when the two top
+  runs started, not from the start.
