@@ -59,8 +59,9 @@ Against the run of commit 865807c below, read file by file:
   item mutant-row-sum-flag).
 
 Release 1.5 is declared at commit ba96707 on this run. Continuous
-integration from a clean clone of the commit that records it is in the
-section below.
+integration passed from a clean clone of commit a136092, which records it,
+with an empty HOME (8 minutes 7 seconds); its own run of the tile's mutants
+counted mutant 22 as equivalent again, with the machine otherwise idle.
 
 Run of commit 865807c
 ---------------------
