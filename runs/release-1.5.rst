@@ -28,7 +28,11 @@ the top and the ECO'd top side by side (08:02)::
    SIGNOFF PASS sanderling_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS sanderling_attn-pass-error: 32 passed; not applicable: antenna, rebuilt
 
-and ``make -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco``
+(the checks of each run, its frozen items and main figures are in
+runs/release-1.5-signoff.txt, written by runs/signoff_excerpt.py from the
+runs' report.json; the tile's rehearsal ran without the release bars, as
+``make signoff`` runs it) and ``make -k -j3 signoff-checks eco-checks
+rehearsal-checks handoff-eco``
 (08:40), every target passing. The memory in use on the machine, sampled
 every 20 seconds from 07:31 (as the two top runs started) to the end, was at
 most 27.0 GB of 47 GB, at 07:32.
