@@ -286,18 +286,21 @@ Reset
 `rst_n` is synchronous to `clk` and active low, and one cycle low is the
 minimum. The macro carries it through four register stages to every region,
 so the engine enters and leaves reset four cycles after the port. The ports
-behave as follows, as the Interface chapter, section "Reset", specifies.
+behave as follows, as the Interface chapter, section "Reset", specifies, with
+the cycles counted there from cycle 1, the first cycle in which `rst_n` is
+low.
 
 .. list-table::
    :header-rows: 1
 
    * - time
      - ports
-   * - first four cycles of a reset
-     - `kv_ready` and `res_valid` can still be high. Beats accepted then are
-       lost, and result beats transferred then carry no defined data.
-       `seq_busy`, `seq_done` and `seq_error` are low from the first cycle.
-   * - after the fourth cycle, until the reset ends
+   * - cycles 1 to 3
+     - `kv_ready` and `res_valid` can still be high. Beats accepted in these
+       cycles are lost, and result beats transferred in them carry no
+       defined data. `seq_busy`, `seq_done` and `seq_error` are low from
+       cycle 2, so a pulse from before the reset can still appear in cycle 1.
+   * - from cycle 4 until `kv_ready` rises
      - `kv_ready`, `res_valid`, `seq_busy`, `seq_done` and `seq_error` are
        low, and no port accepts a transfer.
    * - after the reset

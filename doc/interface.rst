@@ -86,7 +86,8 @@ M' = max(M, Mb) and the shift is min(M' - M, 31).
 Probability
 ~~~~~~~~~~~
 
-For an unmasked score s of block b and that block's maximum M:
+For an unmasked score s of block b and the running maximum M at the end of
+block b (M' for a later block):
 
 * d = s - 256 x M, a Q9.8 value at most 0;
 * i = floor(d / 256) and f6 = bits [7:2] of d (the top six fraction bits);
@@ -245,8 +246,10 @@ holds a beat back in three cases:
   a series would start, and a series that has started runs through its TAIL;
 * the beat is the first beat of a pass's last value block (QLOAD beat 0 of
   the next pass, or TAIL beat 0) and the result banks of the pass before it
-  are still being read: the banks of a pass are captured at its last value,
-  so at most one pass waits to be read;
+  are still being read, that is until the last result beat of that pass has
+  been written into the output FIFO. The banks of a pass are captured at its
+  last value, so at most one pass waits to be read, and up to 16 beats of
+  it can still wait in the FIFO for the sink when the hold ends;
 * the engine is in reset.
 
 Result link
@@ -346,10 +349,10 @@ and give no pulse, so pulses from before the hold go to the first pass of the
 held series. The flag of a pass is held from its capture until its last
 result beat has left the unload sequencer, in the same way as its head.
 
-`res_valid` may stay high while `res_ready` is low, and the beat then does not
-change. The output FIFO has 16 entries. Reads of the banks are issued only
-with a credit, so a full FIFO only pauses the reads, and no beat is lost or
-repeated.
+Once `res_valid` is high it stays high, with the beat unchanged, until the
+beat is transferred (outside a reset). The output FIFO has 16 entries. Reads
+of the banks are issued only with a credit, so a full FIFO only pauses the
+reads, and no beat is lost or repeated.
 
 Sequencer
 ---------
@@ -371,7 +374,8 @@ Sequencer
      - high while the engine holds any accepted beat, pass or unread result;
        it rises at most 6 cycles after the first beat of a series is accepted
        and falls at most 6 cycles after the last result beat of the series is
-       accepted by the sink
+       accepted by the sink. For a beat that is rejected where no series is
+       open and is not held, `seq_busy` is free
    * - `seq_done`
      - out
      - one-cycle pulse per pass, 2 to 6 cycles after the pass's last result
@@ -386,8 +390,9 @@ Sequencer
        text; the engine bench checks the 12 cycles on beats that are not
        held)
 
-The outputs are registered in the west strip and are low from the first
-cycle of a reset.
+The outputs are registered in the west strip and are low from the second
+cycle of a reset (section Reset), so a pulse from before the reset can still
+appear in its first cycle.
 
 While `seq_enable` holds a series back, the first beats of the series wait in
 the input buffer, which accepts up to two of them. These are accepted beats,
@@ -400,12 +405,14 @@ that a held series has started.
 Reset
 -----
 
-`rst_n` is synchronous and active low. The top carries it through four
-register stages to every region (west strip, centre and both sides, every
-tile), so every region enters and leaves reset in the same cycle, four cycles
-after the port. The minimum reset is one cycle of `rst_n` low: the pipeline
-passes a one-cycle low intact to every region, and each region clears all of
-its control state in that cycle. After reset
+`rst_n` is synchronous and active low. Cycle 1 of a reset is the first cycle
+in which `rst_n` is low, so the clock edge at its end is the first to sample
+it. The top carries it through four register stages to every region (west
+strip, centre and both sides, every tile), so every region enters and leaves
+reset in the same cycle, four cycles after the port, and is in reset from
+cycle 5. The minimum reset is one cycle of `rst_n` low. The pipeline passes
+a one-cycle low intact to every region, and each region clears all of its
+control state in that cycle. After reset
 
 * `kv_ready`, `res_valid`, `seq_busy`, `seq_done` and `seq_error` are low,
 * no series is open, and the value delay, broadcast stages, result banks
@@ -413,12 +420,13 @@ its control state in that cycle. After reset
 * `kv_ready` rises 5 to 7 cycles after the last cycle in which `rst_n` is
   low.
 
-During the first four cycles of a reset, while it travels to the regions,
-`kv_ready` and `res_valid` can still be high. Beats accepted in those cycles
-are lost, as is everything in flight, and result beats transferred in those
-cycles carry no defined data. This holds for the reset at power-up too, when
-the registers start in any state. A beat offered in the first
-cycle with `kv_ready` high is accepted and used.
+In the first three cycles of a reset, while it travels to the regions,
+`kv_ready` and `res_valid` can still be high, and they are low from the
+fourth. Beats accepted in cycles 1 to 3 are lost, as is everything in
+flight, and result beats transferred in those cycles carry no defined data.
+This holds for the reset at power-up too, when the registers start in any
+state. A beat offered in the first cycle with `kv_ready` high is accepted and
+used.
 
 Datapath registers without a reset (values, scores, accumulators, banks)
 reach no control output before they are written.
