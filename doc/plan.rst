@@ -564,12 +564,17 @@ Unload and throughput
 The results of a pass are 17 beats a tile, so 272 beats at 16 tiles, read at
 one beat a cycle while the sink is ready. A 4,096-token pass lasts 16,449
 cycles, so its unload takes 1.7% of the next pass and never holds back the
-stream. The banks of a pass are captured about 25 cycles after the last beat
-of its last value block is accepted, and the read of 272 beats and the round
-trip take about 280 cycles more. The stall before the next last value block
-therefore never fires for passes of 5 blocks (80 tokens) or more with a ready
-sink, and shorter passes are paced by the unload at about 300 cycles a pass.
-These latencies are estimates until the top's RTL fixes them.
+stream. The first result beat of a pass leaves 31 cycles after the beat that
+captures its banks is accepted, and its last result beat 17 x `TILES` + 30
+cycles after it (302 at 16 tiles). The stall before the next last value block
+(Interface chapter, section Stalls) puts the 64 beats of that block after the
+unload of the pass before. It never fires for passes of 5 blocks (80 tokens)
+or more with a ready sink. Shorter passes are paced by the unload, and with
+the source always valid and the sink always ready one-block passes follow
+each other every 17 x `TILES` + 92 cycles (364 at 16 tiles, 296 at 12).
+These latencies and intervals were measured in simulation of release 1.5's
+RTL at 16 and 12 tiles. No bench run of the project measures them. The
+engine bench checks `pass_cycles` below.
 
 `pass_cycles` is the number of cycles between the accepted CONFIG beats of the
 second and third pass of a series of 4,096-token passes, with the source always
