@@ -8,6 +8,7 @@ include tools/equiv.mk
 -include model/model.mk
 -include tb/bench.mk
 -include tb/engine.mk
+-include tests/unload.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/power.mk
@@ -45,9 +46,13 @@ ci-bench:
 	signoff run signoff/sanderling_attn.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sanderling_attn.bench
 	$(MAKE) eco-source
 	signoff run signoff/sanderling_attn.eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sanderling_attn.eco.bench
+	$(MAKE) unload-bench-eco
 
-# the project's own runs: the engine at 12 and 14 tiles
-ci-tests: engine-tiles
+# the project's own runs: the engine at 12 and 14 tiles, and the unload
+# timing bench at 16, 12 and 14 (sign-off's bench check runs the engine bench
+# alone; its coverage and mutation checks run both). ci-bench runs the unload
+# bench on release 1.5's patched sources, once it has made them.
+ci-tests: engine-tiles unload-bench unload-tiles
 
 ci-mutants:
 	signoff run signoff/attn_tile.toml --only mutants --out $(SIGNOFF_OUT)/attn_tile.mutants

@@ -19,6 +19,14 @@ start = "build/sanderling_attn/route.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
+# the unload's latencies and pacing (Design plan, section Unload and
+# throughput), which the engine bench does not time; the patched RTL leaves
+# them as they are
+[[extra_bench]]
+top = "unload_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tests/unload_tb.sv"]
+plusargs = ["+test=ready", "+test=stalls +seed=1", "+test=stalls +seed=2"]
+
 [[goal]]
 figure = "cells_added"
 max = 0

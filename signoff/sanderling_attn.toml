@@ -26,6 +26,13 @@ lef = "$tile_views/attn_tile.lef"
 gds = "build/attn_tile/final/attn_tile.gds"
 lib = { slow = "$tile_views/attn_tile_ss.lib", typical = "$tile_views/attn_tile_tt.lib", fast = "$tile_views/attn_tile_ff.lib" }
 
+# the unload's latencies and pacing (Design plan, section Unload and
+# throughput), which the engine bench does not time
+[[extra_bench]]
+top = "unload_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.v", "tests/unload_tb.sv"]
+plusargs = ["+test=ready", "+test=stalls +seed=1", "+test=stalls +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
