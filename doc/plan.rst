@@ -571,10 +571,20 @@ cycles after it (302 at 16 tiles). The stall before the next last value block
 unload of the pass before. It never fires for passes of 5 blocks (80 tokens)
 or more with a ready sink. Shorter passes are paced by the unload, and with
 the source always valid and the sink always ready one-block passes follow
-each other every 17 x `TILES` + 92 cycles (364 at 16 tiles, 296 at 12).
-These latencies and intervals were measured in simulation of release 1.5's
-RTL at 16 and 12 tiles. No bench run of the project measures them. The
-engine bench checks `pass_cycles` below.
+each other every 17 x `TILES` + 92 cycles (364 at 16 tiles, 296 at 12) from
+the fourth pass of a series on; the first three start 129 beats apart, one
+beat a cycle.
+
+The unload timing bench (tests/unload_tb.sv) checks these figures at 16
+tiles and, in ``make unload-tiles``, at 12 and 14. In each of its runs, every
+pass's first and last result beats are transferred no earlier than 31 and
+17 x `TILES` + 30 cycles after the beat that captures its banks is accepted,
+and exactly then when `res_ready` has been high from 64 cycles before that
+beat; the first beat is not offered earlier either. Its run with no gap and
+no stall also checks the intervals between the CONFIG beats of six one-block
+passes and of four passes of 5 and 6 blocks (65 + 64 x blocks, no stall). It
+checks no result values, which the engine bench compares with the reference
+model. The engine bench checks `pass_cycles` below.
 
 `pass_cycles` is the number of cycles between the accepted CONFIG beats of the
 second and third pass of a series of 4,096-token passes, with the source always

@@ -433,4 +433,4 @@ Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,
 :doc:`checks-flat-timing`, :doc:`checks-views`,
 :doc:`checks-views-timing`, :doc:`checks-spares`, :doc:`bench-reset`,
-:doc:`bench-mutants` and :doc:`bus-crosstalk`.
+:doc:`bench-mutants`, :doc:`bench-unload` and :doc:`bus-crosstalk`.
