@@ -100,9 +100,9 @@ handoff: route-tile views-tile gds-top final-top views-top $(TILE_DIR)/final/att
 
 # Sign-off of both levels from their sources, the project's own checks of
 # what sign-off does not judge, and the rehearsal of a metal-only fix at both
-# levels with its own checks. Each rehearsal runs beside its level's own
+# levels with its own checks. The tile's rehearsal runs beside its own
 # sign-off; the top's runs come after the tile's, whose run the top's levels
-# check reads. Two top runs take about 35 GB. SIGNOFF_FLAGS=--release
+# check reads, and one after the other. SIGNOFF_FLAGS=--release
 # applies the release bars to both levels' own runs; a rehearsal is no
 # release.
 SIGNOFF_FLAGS ?=
@@ -128,13 +128,16 @@ handoff-eco: eco-views-top $(ECO_TOP_DIR)/sanderling_attn_spares.tsv
 	    $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn_tt.lib $(ECO_FUNCTION_CHECKS)/top/views/sanderling_attn_ff.lib $(HANDOFF_ECO)/
 	ls -l $(HANDOFF_ECO)
 
-# Two top sign-off runs take about 35 GB together, so the own checks start
-# once both have ended, the base levels' beside the ECO's and the tile
-# rehearsal's, in one make so that each shared input is looked at once.
+# The two top sign-off runs go one after the other: side by side they ran
+# out of the machine's 47 GB and the ECO'd top's run was killed (run record
+# bench-unload). The own checks start once both have ended, the base levels'
+# beside the ECO's and the tile rehearsal's, in one make so that each shared
+# input is looked at once.
 signoff: handoff
 	$(MAKE) eco-tile eco-top eco-synth $(ECO_TILE_DIR)/attn_tile_spares.tsv $(ECO_TOP_DIR)/sanderling_attn_spares.tsv
 	$(MAKE) -j2 signoff-tile signoff-rehearsal-tile
-	$(MAKE) -j2 signoff-top signoff-eco-top
+	$(MAKE) signoff-top
+	$(MAKE) signoff-eco-top
 	$(MAKE) -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco CHECKS_TILE_STAGE=final \
 	    SLVT_TOP_DATABASE=$(TOP_DIR)/route.odb SCAN_TOP_NETLIST=$(TOP_DIR)/route.v
 
