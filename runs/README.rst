@@ -428,6 +428,16 @@ dash means that the stage did not reach the figure.
      - -
      - 0
      - tile 5,020.1, top 4,549.7
+   * - :doc:`bench-unload`, section "Release runs"
+     - both levels, the tile's rehearsal and the top's ECO, ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` from a clean checkout, in one command (status 0, 1 hour 37 minutes), the two top runs one after the other
+     - 4e717a0
+     - SIGNOFF PASS on the tile, its rehearsal, the top and the ECO'd top, every own script passing
+     - tile +18.2, top +78.9, ECO'd top +78.4
+     - 0
+     - tile +11.6, top +10.3, ECO'd top +10.3
+     - -
+     - 0
+     - tile 5,020.1, top 4,549.7
 
 Records of the project's own checks: :doc:`r02-tile-constraint-check`,
 :doc:`checks-scan`, :doc:`checks-reset`, :doc:`checks-slvt`,

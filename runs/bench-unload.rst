@@ -113,3 +113,41 @@ passed with 100.0% of lines and branches, the same by the engine bench alone.
 
 Weakness: at a release, sign-off's mutation bar is judged on the locked
 engine bench alone, which does not see this fault.
+
+Release runs
+------------
+
+Commit ebb28cd, cloned into an empty folder with build/ a link to an empty
+folder under /var/cache, ``make signoff THREADS=4 SIGNOFF_FLAGS=--release``:
+the tile, its rehearsal and the top reached SIGNOFF PASS; the ECO'd top's
+sign-off, then run beside the top's, was ended by the kernel's out-of-memory
+killer (a python3 process of 9.5 GB) 44 minutes into the command, which
+ended with status 2. Commit 4e717a0 makes ``make signoff`` run the two top
+runs one after the other.
+
+Commit 4e717a0, cloned the same way (``signoff lock``: LOCK PASS in the CI
+run of the same commit), ``make signoff THREADS=4 SIGNOFF_FLAGS=--release``
+from 09:30:35 to 11:07:51 on 2026-12-26, **status 0** after 1 hour 37
+minutes, in one command. The CI run of the same commit (``.ci/run`` with an
+empty HOME, status 0 after 13 minutes) shared the machine from 09:34 to
+09:47; no other sign-off or layout run did. Memory was not sampled. End
+times of the four sign-off runs (their report.json)::
+
+   09:46:56  SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   09:47:32  SIGNOFF PASS attn_tile-rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   10:05:48  SIGNOFF PASS sanderling_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   10:26:39  SIGNOFF PASS sanderling_attn-pass-error: 32 passed; not applicable: antenna, rebuilt
+
+then ``make -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco``,
+every target passing. Sign-off's slack figures are those of release 1.5:
+setup +18.2 ps at the tile, +78.9 ps at the top and +78.4 ps at the ECO'd
+top; hold +11.6, +10.3 and +10.3 ps. With --release, sign-off's coverage
+and mutation checks ran the engine bench alone (only bench0 and line0 under
+their folders): 29 of 30 mutants caught at the top and at the ECO'd top
+(96.667%, 20 of 20 in control logic), the survivor again mutant 22 of the
+pending row mutant-value-scales-index; 28 of 30 at the tile (one proved
+equivalent, one set aside), 19 of 20 in control logic. The draw again holds
+no mutant of line 87 of the unload, and the unload bench took no part, so
+these runs do not show sign-off catching that fault; the unload bench ran in
+the CI run of the same commit, at 16, 12 and 14 tiles and on the patched
+sources, and passed.
