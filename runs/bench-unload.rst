@@ -139,7 +139,11 @@ times of the four sign-off runs (their report.json)::
    10:26:39  SIGNOFF PASS sanderling_attn-pass-error: 32 passed; not applicable: antenna, rebuilt
 
 then ``make -k -j3 signoff-checks eco-checks rehearsal-checks handoff-eco``,
-every target passing. Sign-off's slack figures are those of release 1.5:
+every target passing. The excerpt runs/bench-unload-signoff.txt, written by
+runs/signoff_excerpt.py from the four report.json files, holds each check's
+count of items and the frozen check's items; it equals release 1.5's excerpt
+line for line but for the tile's mutant figure (93.3% here, 90% there, where
+one proof reached sign-off's CPU limit). Sign-off's slack figures are those of release 1.5:
 setup +18.2 ps at the tile, +78.9 ps at the top and +78.4 ps at the ECO'd
 top; hold +11.6, +10.3 and +10.3 ps. With --release, sign-off's coverage
 and mutation checks ran the engine bench alone (only bench0 and line0 under
